@@ -1,0 +1,161 @@
+Design review
+=============
+
+The architecture plan was reviewed against the requirements before design
+work, and a second set of cases was worked through the plan later. Each row
+gives the failing case, its severity, the fix now in the specification or the
+plan, and the test or run that covers it. Bench runs are named by their
+``+test`` argument, model tests by their function in the reference model's
+test file, and layout checks by their make target.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 126-bit data record starts a word, a repeat follows and capture
+       stops with 2 bits free. A 3-bit pad kind does not fit, so the decoder
+       loses its place.
+     - serious
+     - The pad is a single 0 bit and every record starts with 1.
+     - bench ``word_ends``; model ``test_r1_word_ends``
+   * - R2
+     - X, X, X with the trigger on the third copy, then Y, gave data(X),
+       repeat(2), data(Y), and the trigger was lost.
+     - serious
+     - A vector with the trigger never folds.
+     - bench ``runs``; model ``test_r2_trigger_in_run``
+   * - R3
+     - A run spanning an overflow put the gap after the repeat, so the decoder
+       showed the wrong vectors.
+     - serious
+     - Overflow closes the run at once, and the first vector coded after a
+       gap is always a data record.
+     - bench ``overflow``; model ``test_r3_overflow_in_run``
+   * - R4
+     - The 12-cycle bound covered only a record's first bit and not folded
+       copies.
+     - serious
+     - Records move through a fixed seven-stage pipeline into a flip-flop
+       entrance queue that takes every chunk in one cycle, and a run closes
+       when its oldest copy is four slots old.
+     - assertions in the qualifier and staging in every bench run; model
+       ``test_r4_run_closes``
+   * - R5
+     - A second capture folded its first vector into the old run and coded
+       against the old windows.
+     - serious
+     - The enable sweep also resets every window, the run, the last coded
+       vector and the marker count.
+     - bench ``captures``; model ``test_r5_two_captures``
+   * - R6
+     - The first AHB transfer after ``hresetn`` was lost behind a two-flop
+       release.
+     - serious
+     - ``hresetn`` is taken directly in the fabric domain and its release is
+       timed.
+     - bench ``fabric_reset``; timing of ``hresetn`` in ``func``
+   * - R7
+     - A reset of one side tore a transfer between clocks, and ``mc_valid``
+       could drop inside the controller's setup window.
+     - serious
+     - Crossing data registers are not cleared by the sender's reset, the
+       transfer repeats without end, and the link's valid flags clear
+       synchronously.
+     - bench ``capture_reset``, ``fabric_reset``, ``both_resets``
+   * - R8
+     - A lane input flop at 150 fF and a clock leaf with 100 sinks pass 1.5 ns
+       but fail the production 1.0 ns, on frozen cells.
+     - serious
+     - The base layout builds the clock tree and every flop-driven net to
+       1.0 ns.
+     - transition report on the base layout (with the clock tree)
+   * - R9
+     - Five north SRAMs did not fit west of the keep-out.
+     - serious
+     - Five SRAMs in the south row, four in the north row, one in the middle
+       band.
+     - ``make check-floorplan`` on the placed layout
+   * - R10
+     - SRAM pins on the side edges were covered by abutted macros.
+     - serious
+     - 25 um beside every macro, no abutment on a side with pins.
+     - ``make check-floorplan``; pin access at routing
+   * - R11
+     - Three all-literal records overran a packer store sized from one cycle.
+     - serious
+     - The packer keeps no store. Every slot's chunk goes into the 16-word
+       entrance queue, and overflow is decided on its fill.
+     - bench ``overflow`` (absorbed burst and one that causes a gap);
+       assertion that the queue never overflows
+   * - R12
+     - 130 link pins did not fit a 60 um channel on the east edge.
+     - serious
+     - The staging middle channel is at least 100 um high.
+     - ``make check-floorplan``
+   * - M1
+     - An interval of 1 or 2 could put two markers in one slot.
+     - minor
+     - Markers count data records only.
+     - bench ``markers``; model ``test_m1_interval_one``
+   * - M2
+     - Window entries that reset to one value gave a hit vector with many
+       bits.
+     - minor
+     - Entries reset to W[i] = i.
+     - model ``test_m2_window_distinct``; bench ``captures``
+   * - M3
+     - The SRAMs have a typical view only.
+     - minor
+     - The constraints give the SRAM arcs 10% and the cells' slowdown at the
+       slow corner, and figures through the SRAMs are marked as estimates.
+     - sign-off ``sdc`` check
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Four 184-bit records among twelve of 24 bits (a mean of 64) made a
+       reserve computed from record sizes declare overflow.
+     - serious
+     - A flip-flop entrance queue takes each slot's chunk at E8, so latency
+       is fixed and only free space starts overflow.
+     - bench ``overflow`` and ``workload``
+   * - S2
+     - A trigger dropped during overflow, and then a stop before room
+       returned, lost both the trigger and the gap record.
+     - serious
+     - The gap record carries a trigger bit, a stop during overflow waits for
+       room and writes the gap before the pad, and the sweep clears the drop
+       count.
+     - bench ``overflow``; model ``test_gap_trigger`` and
+       ``test_stop_in_overflow``
+   * - S3
+     - The asynchronous assertion of ``cap_rst_n`` reached the D inputs of the
+       link's output flops inside their setup window.
+     - serious
+     - ``cap_rst_n`` is synchronized in both directions. The link's valid
+       flags clear at the second edge and the rest one edge later.
+     - bench ``capture_reset``; recovery and removal timing
+   * - S4
+     - A two-word link buffer gave two words in three cycles.
+     - serious
+     - The link buffer holds four words, so a word leaves every cycle.
+     - bench ``workload`` with records close to one word

@@ -1,0 +1,192 @@
+Dufftown-SCU plan
+=================
+
+Dufftown-SCU is the compressed-storage block of the logic analyzer's
+acquisition ASIC. It codes one 160-bit state vector a cycle at 108 MHz into
+records, packs them into 128-bit words and holds them in staging until the
+memory controller takes them. The behaviour at the ports and registers is in
+the Dufftown-SCU interface. This page gives the units, the pipeline, the
+memories, the clocks and the floorplan, with the sizes and margins behind
+them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Work
+   * - top
+     - ``dufftown_scu``
+     - port registers of the link, reset synchronizers, wiring
+   * - qualifier
+     - ``scu_qualifier``
+     - port registers of ``st_`` and ``ts_``, keep and fold, runs, overflow,
+       gap count, pad at stop
+   * - capture control
+     - ``scu_capture_ctrl``
+     - capture side of the control transfer, sweep, start and stop, status
+       counts
+   * - coder lane (ten)
+     - ``scu_coder_lane`` with ``scu_mtf_window`` and ``scu_dictionary``
+     - one 16-bit group: window, dictionary on one 256x32 SRAM, lane code
+   * - marker
+     - ``scu_marker``
+     - data record count and marker flag
+   * - record packer
+     - ``scu_record_packer``
+     - record assembly and one chunk of up to 263 bits a slot
+   * - staging
+     - ``scu_staging`` with ``scu_link_output``
+     - entrance queue, four 512x32 SRAMs, link output, overflow threshold
+   * - register file
+     - ``scu_ahb_regs``
+     - AHB-Lite slave and the fabric side of the control transfer
+   * - wrappers
+     - ``scu_sram_256x32``, ``scu_sram_512x32``, ``scu_clock_gate``,
+       ``scu_sync``, ``scu_reset_sync``
+     - the only places that name kit cells and macros
+
+Pipeline
+--------
+
+Edges are counted on ``cap_clk`` from E0, at which the port registers sample
+a vector. Every stage is a register with no stall, so a record's latency is
+fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Unit
+     - Registered at this edge
+   * - E0
+     - qualifier
+     - ``st_`` and ``ts_`` port registers
+   * - E1
+     - qualifier
+     - the slot: repeat, gap, data and pad flags with their fields, the
+       coded vector and its timestamp
+   * - E2
+     - lane, marker
+     - window updated (the one-cycle loop), one-hot hit vector, SRAM read
+       address taken by the macro; marker flag
+   * - E3
+     - lane
+     - SRAM read data, hit position encoded
+   * - E4
+     - lane
+     - both ways compared with forwarding, lane code and payload, write-back
+   * - E5 to E7
+     - packer
+     - payload lengths and offsets, payload compaction, record merge into
+       one chunk with its length
+   * - E8
+     - staging
+     - chunk appended to the entrance queue
+
+Unit connections
+----------------
+
+The names below are the ports between units. All run on ``cap_clk`` except
+the register file's.
+
+Qualifier outputs, registered at E1: ``slot_repeat`` with
+``slot_repeat_count[15:0]``; ``slot_gap`` with ``slot_gap_trigger`` and
+``slot_gap_count[23:0]``; ``slot_data`` with ``slot_trigger``,
+``slot_vector[159:0]`` and ``slot_timestamp[47:0]``; ``slot_pad``. Its inputs
+from staging and capture control are ``staging_accept`` (registered, with
+hysteresis), ``capture_active``, ``stop_request`` and ``clear`` (one cycle,
+at the start of the sweep). It returns ``stop_done`` in the slot of the pad.
+
+Lane k: inputs ``in_valid`` (= ``slot_data``), ``in_value`` (=
+``slot_vector[16k+15:16k]``), ``clear``, ``sweep``, ``sweep_addr[7:0]``,
+``test_enable`` (= ``scan_mode``); outputs registered at E4:
+``out_valid``, ``out_code[1:0]``, ``out_payload[15:0]`` (right-aligned).
+
+Marker: inputs ``slot_data``, ``slot_timestamp``, ``interval[15:0]``,
+``clear``; outputs registered at E2: ``marker_valid``,
+``marker_timestamp[47:0]``.
+
+Packer: inputs the qualifier's slot fields at E1, the marker's at E2, the
+lanes' at E4; it delays each to E4 and registers at E7 ``chunk_valid``,
+``chunk_bits[262:0]`` (first stream bit at bit 0), ``chunk_length[8:0]``
+and ``chunk_close`` (the chunk ends with the pad, which is counted in the
+length as one 0 bit).
+
+Staging: inputs the packer's chunk; outputs ``mc_valid``, ``mc_data``,
+``staging_accept`` and ``word_sent`` (one cycle a word transferred); input
+``mc_ready``. ``link_reset`` clears the link's valid flags one edge before
+the rest of the capture domain.
+
+Staging and overflow
+--------------------
+
+Staging is a 16-word entrance queue in flip-flops, whose tail word is the open
+one, then the four 512x32 SRAMs as one 512 x 128-bit FIFO, then a four-word
+link buffer and the output register. The queue moves one complete word a cycle
+into the SRAMs, and the link reads one a cycle.
+
+The qualifier decides at E1 on ``staging_accept`` registered at the edge
+before, so up to eight slots of at most 263 bits (16.4 words) can still arrive
+while the SRAM FIFO takes at least eight words. ``staging_accept`` falls when
+the queue holds more than 6 words (the open one included) or the SRAM FIFO has
+fewer than 24 free words, and rises again when the queue holds at most 3 words
+and 48 are free. The queue then peaks at 6 + 16.4 - 8, about 14.4 words of
+its 16. With one word a cycle each way, a burst of all-literal records (184
+bits) grows the queue by 0.44 words a slot, so about eight such slots in a row
+are absorbed from an empty queue before overflow, and a mix that averages 128
+bits or less never fills it.
+
+The link buffer holds four words because a read issued at one edge lands in
+the buffer two edges later. With three words in flight and one in the output
+register, the link delivers a word every cycle while ``mc_ready`` stays high.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Setup uncertainty
+     - Hold uncertainty
+     - Domain
+   * - ``cap_clk``
+     - 9.259 ns
+     - 40 ns
+     - 0.278 ns (3%)
+     - 0.04 ns
+     - qualifier, lanes, packer, marker, staging, capture side of the
+       control transfer, all fourteen SRAMs
+   * - ``hclk``
+     - 20 ns
+     - 40 ns
+     - 0.6 ns (3%)
+     - 0.04 ns
+     - register file and the fabric side of the control transfer
+
+The clocks are asynchronous. Exactly three kinds of signal cross between
+them: the transfer's request and acknowledge, each through a two-flop
+synchronizer, the held control and status words, which are stable while the
+request or acknowledge that qualifies them is up, and the capture domain's
+reset state, which has its own synchronizer into ``hclk``. The constraints
+bound every crossing path by a maximum delay, so the held words settle well
+before the synchronizer's second stage samples.
+
+Each lane's window sits behind its own clock gate (``sky130_fd_sc_hd__sdlclkp``),
+enabled when a coded vector enters the lane or the sweep clears the window.
+The gate's test enable is ``scan_mode``, so every window is clocked in scan
+shift.
+
+``cap_rst_n`` passes two synchronizing stages and a third flop before it
+resets the capture domain, so both its assertion and its release are
+synchronous to ``cap_clk`` and are timed as recovery and removal. The
+second stage also clears the link's valid flags, one edge before the rest
+of the domain, so ``mc_valid`` and the words behind it never change inside
+the memory controller's setup window. In scan mode the stages are bypassed
+and the port drives the resets directly.
