@@ -299,7 +299,8 @@ data record brings the count to at least ``MARKER_INTERVAL``, a marker record
 follows that data record in the same slot and the count starts again from 0.
 The marker carries ``ts_value`` sampled with the vector of that data record.
 Repeat and gap records are not counted, so at most one marker falls in a
-slot. With an interval of 1 every data record has a marker behind it.
+slot. With an interval of 1 every data record has a marker behind it. While
+``MARKER_INTERVAL`` is 0 the count stays at 0.
 
 Overflow and gaps
 -----------------
@@ -311,7 +312,9 @@ again (the thresholds are in the plan). While overflow lasts, every kept
 vector is dropped before it is coded, counted, and its trigger flag
 remembered. The open run closes in the slot where overflow starts. In the slot
 where overflow ends, a gap record carries the count and the trigger flag, and
-the slot's kept vector, if any, is then coded as a data record. The first
+the slot's kept vector, if any, is then coded as a data record. An overflow
+during which no kept vector arrived writes no gap record and leaves the last
+coded vector in place, so a run may continue after it. The first
 vector coded after a gap is always a data record, never a repeat. Staging
 itself never discards a word.
 
@@ -349,9 +352,10 @@ window to W[i] = i and clears the last coded vector, the run, the overflow
 state, the drop count, the marker count and the status counters. No vector is
 taken during the sweep. Capture is active from the cycle after the sweep.
 
-When the capture side sees ``ENABLE`` fall while capture is active, the open
-run closes in that slot. If overflow is on, the capture side takes no more
-vectors, waits until there is room, and writes the gap record. The pad then
+When the capture side sees ``ENABLE`` fall while capture is active, the
+slot's vector is not taken and the open run closes in that slot. If
+overflow is on, the capture side takes no more vectors, waits until there is
+room, and writes the gap record if any vector was dropped. The pad then
 follows, and the capture side is idle once the pad is in staging. A fall seen
 during the sweep lets the sweep finish and then writes the pad alone, so every
 capture that starts ends with exactly one pad. A rise seen while the capture

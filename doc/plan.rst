@@ -87,6 +87,15 @@ fixed.
      - staging
      - chunk appended to the entrance queue
 
+A write-back registered at E4 is sampled by the macro at the next edge and
+written after that cycle's falling edge, so the reads of the next three
+vectors miss it. The third of those reads falls in the same cycle as the
+write, which the macro does not define. The dictionary therefore keeps three
+write-back stages and takes the youngest matching one in place of the read
+data, and it holds the read port off (``csb1`` high) when the read set equals
+the set being written. The sweep's writes of 0 go through the same stages, so
+the first vectors after a sweep see the cleared sets too.
+
 Unit connections
 ----------------
 
@@ -134,8 +143,10 @@ before, so up to eight slots of at most 263 bits (16.4 words) can still arrive
 while the SRAM FIFO takes at least eight words. ``staging_accept`` falls when
 the queue holds more than 6 words (the open one included) or the SRAM FIFO has
 fewer than 24 free words, and rises again when the queue holds at most 3 words
-and 48 are free. The queue then peaks at 6 + 16.4 - 8, about 14.4 words of
-its 16. With one word a cycle each way, a burst of all-literal records (184
+and 48 are free. The queue holds up to 7 words (the open one counted) when
+the flag falls, so it peaks at about 7 + 16.4 - 8, or 15.5 words of its 16.
+The head word leaves at the same edge as its entry is written again, which
+the queue's assertions check. With one word a cycle each way, a burst of all-literal records (184
 bits) grows the queue by 0.44 words a slot, so about eight such slots in a row
 are absorbed from an empty queue before overflow, and a mix that averages 128
 bits or less never fills it.
