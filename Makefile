@@ -1,0 +1,67 @@
+# Dufftown-SCU build
+
+SHELL := /bin/bash
+TOP := dufftown_scu
+CONFIG := signoff/$(TOP).toml
+PYTHON ?= python3
+JOBS ?= 8
+
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+CELLS_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+CELL_MODELS := -DFUNCTIONAL -DUNIT_DELAY= $(CELLS_DIR)/primitives.v $(CELLS_DIR)/sky130_fd_sc_hd.v
+SRAM_MODELS := $(wildcard tb/models/*.v)
+
+.PHONY: all model-test lint unit sim bench-quick signoff-function early check-floorplan ci signoff clean
+
+all: ci
+
+-include tools/synth.mk
+-include tools/layout.mk
+
+# reference model
+model-test:
+	$(PYTHON) -m pytest -q model
+
+# RTL lint
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module $(TOP) $(CELL_MODELS) $(SRAM_MODELS) $(RTL)
+
+# testbench on the RTL, one run: make sim TEST=traffic
+build/sim/Vscu_tb: $(RTL) $(BENCH) $(SRAM_MODELS)
+	mkdir -p build/sim
+	verilator --binary --timing -Wno-fatal -j $(JOBS) --Mdir build/sim --top-module scu_tb \
+	  $(CELL_MODELS) $(SRAM_MODELS) $(RTL) $(BENCH) >build/sim/build.log 2>&1 || (tail -30 build/sim/build.log; false)
+
+TEST ?= traffic
+sim: build/sim/Vscu_tb
+	build/sim/Vscu_tb +test=$(TEST) $(ARGS) +period_ns=9.259
+
+# unit testbenches: make unit (or unit-scu_control)
+UNITS := $(patsubst tests/unit/%_tb.sv,%,$(wildcard tests/unit/*_tb.sv))
+
+unit: $(addprefix unit-,$(UNITS))
+
+unit-%: tests/unit/%_tb.sv $(RTL) $(SRAM_MODELS)
+	mkdir -p build/unit/$*
+	verilator --binary --timing --assert -Wno-fatal -j $(JOBS) --Mdir build/unit/$* -o sim --top-module $*_tb \
+	  $(CELL_MODELS) $(SRAM_MODELS) $(RTL) $< >build/unit/$*/build.log 2>&1 || (tail -30 build/unit/$*/build.log; false)
+	build/unit/$*/sim +seed=1 | tee build/unit/$*/run.log | tail -3
+	grep -q '^PASS' build/unit/$*/run.log
+
+# sign-off groups that need only the sources
+signoff-function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+# constraints and taps on the placed layout
+early: build/layout/placed.def
+	signoff run $(CONFIG) --early build/layout/placed.def --out build/signoff/early
+
+check-floorplan: build/layout/placed.def
+	openroad -no_init -exit scripts/check_floorplan.tcl
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf build/sim build/synth build/layout build/equiv build/signoff

@@ -1,0 +1,16 @@
+// Clock gate on the kit's latch-based cell with scan enable
+module scu_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic clk_gated
+);
+
+  sky130_fd_sc_hd__sdlclkp_4 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (clk_gated)
+  );
+
+endmodule
