@@ -299,8 +299,9 @@ data record brings the count to at least ``MARKER_INTERVAL``, a marker record
 follows that data record in the same slot and the count starts again from 0.
 The marker carries ``ts_value`` sampled with the vector of that data record.
 Repeat and gap records are not counted, so at most one marker falls in a
-slot. With an interval of 1 every data record has a marker behind it. While
-``MARKER_INTERVAL`` is 0 the count stays at 0.
+slot. With an interval of 1 every data record has a marker behind it. A data
+record coded while ``MARKER_INTERVAL`` is 0 sets the count to 0. The count
+saturates at 65,535.
 
 Overflow and gaps
 -----------------
@@ -418,7 +419,8 @@ value.
      - ``WORD_COUNT``
      - RO
      - 0
-     - words transferred on the link since the last capture start, saturating
+     - words transferred on the link since the last sweep ended (words of an
+       earlier capture that leave staging after it are counted), saturating
 
 ``STATUS`` bits 2:0 and the three counts are copies of capture-side values,
 brought over by the same repeating transfer, so they lag by up to one transfer
@@ -430,20 +432,23 @@ cycle as a read returns the value before the change.
 Resets
 ------
 
-``hresetn`` resets the fabric domain: the register file, its side of the
-transfer between clocks and its synchronizers. It asserts asynchronously and
+``hresetn`` resets the fabric domain: the register file and its side of the
+transfer between clocks. The synchronizer that brings ``CAP_RESET`` over is
+not reset, so ``STATUS`` is right in the first cycle after ``hresetn``. It
+asserts asynchronously and
 is released in step with ``hclk``, so its release is timed and the transfer
 in the first cycle after it is accepted. Its minimum length is four ``hclk``
 cycles (80 ns), which lets the capture side see the request fall and drop its
 acknowledge before the fabric side looks at it again.
 
 ``cap_rst_n`` resets the capture domain. It is sampled by a two-stage
-synchronizer on ``cap_clk`` in both directions. The link's valid flags clear
-at the second edge after ``cap_rst_n`` falls, and the rest of the capture
-domain one edge later, so nothing changes inside the memory controller's
-setup window. Its minimum length is four ``cap_clk`` cycles, with
-``cap_clk`` running. The capture domain leaves reset three edges after
-``cap_rst_n`` rises.
+synchronizer on ``cap_clk`` in both directions, and a third flop resets the
+domain. At the third edge after ``cap_rst_n`` falls, the link's valid flags
+are cleared synchronously and the rest of the domain is reset from the third
+flop just after that edge, so nothing changes inside the memory controller's
+setup window. Its minimum length is four ``cap_clk`` cycles, with ``cap_clk``
+running. The capture domain leaves reset three edges after ``cap_rst_n``
+rises.
 
 .. list-table::
    :header-rows: 1
@@ -456,9 +461,11 @@ setup window. Its minimum length is four ``cap_clk`` cycles, with
      - idle, staging empty, words not yet transferred are lost, ``mc_valid``
        0, vectors ignored
      - registers keep their values, ``STATUS.CAP_RESET`` is 1
-     - the capture side drops its acknowledge. After the reset it takes the
-       next request and so receives ``CTRL`` and ``MARKER_INTERVAL`` again.
-       If ``ENABLE`` is still 1, a new capture starts with a sweep.
+     - the handshake keeps its state: the acknowledge may fall during the
+       reset but never rises. The capture side takes no request until one
+       cycle after the reset and then takes the next one, so it receives
+       ``CTRL`` and ``MARKER_INTERVAL`` again. If ``ENABLE`` is still 1, a new
+       capture starts with a sweep.
    * - ``hresetn`` alone
      - runs on with the values it has
      - every register returns to its reset value
