@@ -9,8 +9,8 @@ seen at the ports and registers. A decoder written from it recovers every kept
 vector from the word stream, and the testbench and the reference model are
 written from it.
 
-The sizing parameter ``WINDOW_DEPTH`` (written D below) is 48. The window
-index field is ``IW = clog2(D)`` bits wide, 6 at D = 48.
+The sizing parameter ``WINDOW_DEPTH`` (written D below) is 64. The window
+index field is ``IW = clog2(D)`` bits wide, 6 at D = 64.
 
 Ports
 -----

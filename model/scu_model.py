@@ -5,7 +5,7 @@ import argparse
 import sys
 from dataclasses import dataclass, field
 
-WINDOW_DEPTH = 48
+WINDOW_DEPTH = 64
 LANES = 10
 LANE_BITS = 16
 LANE_MASK = (1 << LANE_BITS) - 1

@@ -1,7 +1,7 @@
 // Dufftown-SCU compressed-storage block
 
 module dufftown_scu #(
-  parameter int WINDOW_DEPTH = 48
+  parameter int WINDOW_DEPTH = 64
 ) (
   input  logic         cap_clk,
   input  logic         cap_rst_n,

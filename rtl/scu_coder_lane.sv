@@ -4,7 +4,7 @@
 // hit, else the dictionary way if the set holds the value, else the literal,
 // which is then written into the set.
 module scu_coder_lane #(
-  parameter int WINDOW_DEPTH = 48
+  parameter int WINDOW_DEPTH = 64
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -4,7 +4,7 @@
 // entry 0, the entries in front of the hit (or all of them on a miss) move down
 // by one, and the one-hot hit vector is registered alongside.
 module scu_mtf_window #(
-  parameter int WINDOW_DEPTH = 48
+  parameter int WINDOW_DEPTH = 64
 ) (
   input  logic                    clk,
   input  logic                    rst_n,

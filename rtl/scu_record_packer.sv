@@ -5,7 +5,7 @@
 // the lanes in pairs, E6 places the pairs and the marker behind the data header, and E7 puts the
 // repeat or gap record in front and adds up the chunk length.
 module scu_record_packer #(
-  parameter int WINDOW_DEPTH = 48
+  parameter int WINDOW_DEPTH = 64
 ) (
   input  logic         clk,
   input  logic         rst_n,
