@@ -260,7 +260,7 @@ module dufftown_scu #(
   );
 
   /* verilator lint_off SYNCASYNCNET */
-  lanes_agree: assert property (@(posedge cap_clk) disable iff (!rst_n)
+  lanes_agree: assert property (@(posedge cap_clk) disable iff (rst_n !== 1'b1)
     (lane_valid == '0) || (lane_valid == '1));
   /* verilator lint_on SYNCASYNCNET */
 

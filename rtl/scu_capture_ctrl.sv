@@ -178,7 +178,7 @@ module scu_capture_ctrl (
   );
 
   /* verilator lint_off SYNCASYNCNET */
-  one_state: assert property (@(posedge clk) disable iff (!rst_n)
+  one_state: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0({sweep, capture_active, stop_request, draining}));
   /* verilator lint_on SYNCASYNCNET */
 

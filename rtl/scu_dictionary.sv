@@ -106,7 +106,7 @@ module scu_dictionary (
 
   // A sweep never meets a lookup in flight
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (!rst_n) !(sweep && (insert || lookup_valid)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(sweep && (insert || lookup_valid)));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -79,8 +79,8 @@ module scu_link_output (
   end
 
   /* verilator lint_off SYNCASYNCNET */
-  credit_bound: assert property (@(posedge clk) disable iff (!rst_n) credit_used <= 3'(BUFFER_WORDS));
-  buffer_bound: assert property (@(posedge clk) disable iff (!rst_n) buffer_count <= credit_used);
-  offer_held: assert property (@(posedge clk) disable iff (!rst_n) mc_valid && !mc_ready |=> $stable(mc_data));
+  credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit_used <= 3'(BUFFER_WORDS));
+  buffer_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) buffer_count <= credit_used);
+  offer_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) mc_valid && !mc_ready |=> $stable(mc_data));
 
 endmodule

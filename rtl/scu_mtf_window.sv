@@ -70,7 +70,7 @@ module scu_mtf_window #(
 
   // Entries are distinct, so a lookup matches at most one of them
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(match));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(match));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

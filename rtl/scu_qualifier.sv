@@ -196,13 +196,13 @@ module scu_qualifier (
   // A folded copy must reach a repeat record within four slots, which is
   // four of the twelve cycles allowed from E0 to staging.
   /* verilator lint_off SYNCASYNCNET */
-  run_age_bound: assert property (@(posedge clk) disable iff (!rst_n)
+  run_age_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     run_open |-> (run_age >= 3'd1) && (run_age <= 3'd4));
-  run_full_closes: assert property (@(posedge clk) disable iff (!rst_n)
+  run_full_closes: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (run_open && run_full && !clear) |=> slot_repeat);
-  repeat_not_empty: assert property (@(posedge clk) disable iff (!rst_n)
+  repeat_not_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     slot_repeat |-> (slot_repeat_count != 16'd0) && (slot_repeat_count <= 16'd5));
-  repeat_apart_from_gap: assert property (@(posedge clk) disable iff (!rst_n)
+  repeat_apart_from_gap: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(slot_repeat && slot_gap));
   /* verilator lint_on SYNCASYNCNET */
 

@@ -289,9 +289,9 @@ module scu_record_packer #(
 
   // Slot invariants
   /* verilator lint_off SYNCASYNCNET */
-  repeat_or_gap: assert property (@(posedge clk) disable iff (!rst_n) !(slot_repeat && slot_gap));
-  marker_with_data: assert property (@(posedge clk) disable iff (!rst_n) marker_valid |-> data_e2);
-  lanes_in_step: assert property (@(posedge clk) disable iff (!rst_n) lane_valid == data_e4);
-  chunk_fits: assert property (@(posedge clk) disable iff (!rst_n) chunk_length_next <= 9'd263);
+  repeat_or_gap: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(slot_repeat && slot_gap));
+  marker_with_data: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) marker_valid |-> data_e2);
+  lanes_in_step: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lane_valid == data_e4);
+  chunk_fits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) chunk_length_next <= 9'd263);
 
 endmodule

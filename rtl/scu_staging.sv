@@ -169,10 +169,10 @@ module scu_staging (
 
   // Queue and FIFO bounds. The head word may be overwritten at the edge that moves it out.
   /* verilator lint_off SYNCASYNCNET */
-  queue_no_overrun: assert property (@(posedge clk) disable iff (!rst_n)
+  queue_no_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     5'(words_touched) + complete_count <= 5'(QUEUE_WORDS) + 5'(move));
-  queue_open_word: assert property (@(posedge clk) disable iff (!rst_n) complete_count < 5'(QUEUE_WORDS));
-  fifo_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) fifo_used <= 10'(FIFO_WORDS));
-  no_read_of_write: assert property (@(posedge clk) disable iff (!rst_n) !(write_valid && read_valid && write_address == read_address));
+  queue_open_word: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) complete_count < 5'(QUEUE_WORDS));
+  fifo_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fifo_used <= 10'(FIFO_WORDS));
+  no_read_of_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_valid && read_valid && write_address == read_address));
 
 endmodule
