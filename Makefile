@@ -18,6 +18,7 @@ all: ci
 
 -include tools/synth.mk
 -include tools/layout.mk
+-include tools/sim.mk
 
 # reference model
 model-test:
