@@ -68,9 +68,11 @@ module scu_mtf_window #(
     hit <= match;
   end
 
-  // Entries are distinct, so a lookup matches at most one of them
+  // Entries are distinct, so a lookup matches at most one of them. Only
+  // lookups are checked, because a simulation that starts with the reset low
+  // gives the entries no reset edge and no gated clock until the first sweep.
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(match));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lookup_valid |-> $onehot0(match));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule
