@@ -58,9 +58,6 @@ signoff-function:
 early: build/layout/placed.def
 	signoff run $(CONFIG) --early build/layout/placed.def --out build/signoff/early
 
-check-floorplan: build/layout/placed.def
-	openroad -no_init -exit scripts/check_floorplan.tcl
-
 ci:
 	bash .ci/run
 

@@ -1,0 +1,75 @@
+# Dufftown-SCU layout settings for OpenROAD-flow-scripts
+
+# Design
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+export DESIGN_NAME = dufftown_scu
+export DESIGN_NICKNAME = dufftown_scu
+export PLATFORM = sky130hd
+
+NETLIST ?= $(PROJECT_DIR)/build/synth/dufftown_scu.v
+FLOW_SDC ?= $(PROJECT_DIR)/constraints/func.sdc
+export SYNTH_NETLIST_FILES = $(NETLIST)
+export SDC_FILE = $(FLOW_SDC)
+
+# SRAMs, with run-time views that carry antenna areas and no 0.04 ns pin slew limit
+SRAM_VIEWS ?= $(PROJECT_DIR)/build/views
+SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LIBS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram)_TT_1p8V_25C.lib)
+
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_KIT)/gds/$(sram).gds)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+
+# Corners
+CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+
+# Supplies
+export PWR_NETS_VOLTAGES = vccd1 1.8
+export GND_NETS_VOLTAGES = vssd1 0.0
+
+# Floorplan
+# The outline holds 55% utilization at 1.3:1. Cells, scan flops and taps take
+# 0.943 mm2, so the free area is 1.714 mm2, and with 3.045 mm2 of SRAMs and
+# 0.119 mm2 of keep-out inside the core the core is 4.878 mm2. That gives
+# 5,472 sites by 712 rows (2,517.12 x 1,936.64 um). The macros with their
+# channels need at least 2,452.26 x 1,906.72 um (macros.tcl spreads the rest),
+# and the die adds 12 sites and 2 rows on each side.
+export DIE_AREA = 0 0 2528.16 1947.52
+export CORE_AREA = 5.52 5.44 2522.64 1942.08
+export KEEPOUT_SIZE = 350
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+# The macro placer would lay its halo over every channel, even with all macros
+# fixed. macros.tcl blocks the gaps beside the macros itself.
+export MACRO_PLACE_HALO = 0 0
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Signals stay on met1 to met4, and met5 is left to the grid
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+
+# Place
+# The timing-driven placement starts afresh from the middle, so chains stitched
+# before it pull flops along a stale order. They are stitched after it instead,
+# which cut global-route overflow by a third in trials.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_RESIZE_TCL = $(FLOW_DIR)/repair.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+
+# Reports
+export SKIP_REPORT_METRICS = 1

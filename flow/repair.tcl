@@ -1,0 +1,3 @@
+# Setup repair on the placement, ahead of legalization
+estimate_parasitics -placement
+repair_timing -setup

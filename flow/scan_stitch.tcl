@@ -1,0 +1,239 @@
+# Scan chains by location
+
+# Any chain already there is taken apart first, so the script can run again
+# after cells have moved.
+
+set block [ord::get_db_block]
+set capture_chains 15
+set band [ord::microns_to_dbu 20.0]
+
+proc is_repeater {inst} {
+  return [regexp {__(clkbuf|buf|clkinv|inv)_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc repeater_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc repeater_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# A net that feeds nothing goes, with the repeater or tie cell that drove it
+proc prune {net} {
+  while {$net != "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver == "NULL"} {
+      odb::dbNet_destroy $net
+      return
+    }
+    set inst [$driver getInst]
+    if {[is_repeater $inst]} {
+      set input [repeater_input $inst]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      set net $input
+    } elseif {[regexp {__conb_} [[$inst getMaster] getName]]} {
+      $driver disconnect
+      odb::dbNet_destroy $net
+      set used 0
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] != "NULL"} {
+          set used 1
+        }
+      }
+      if {!$used} {
+        odb::dbInst_destroy $inst
+      }
+      return
+    } else {
+      return
+    }
+  }
+}
+
+# Chain heads: the net behind scan_in[i] and any port buffers
+proc chain_head {block chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set net [$port getNet]
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $port connect $net
+  }
+  while 1 {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
+        set next [repeater_output [$iterm getInst]]
+      }
+    }
+    if {$next == "NULL"} {
+      return $net
+    }
+    set net $next
+  }
+}
+
+# Chain tails: scan_out[i], or the input of the port buffer in front of it
+proc chain_tail {block chain} {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set sink [list bterm $port]
+  set net [$port getNet]
+  while {$net != "NULL"} {
+    set driver [net_driver $net]
+    if {$driver == "NULL" || ![is_repeater [$driver getInst]]} {
+      break
+    }
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set sink [list iterm $iterm]
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return $sink
+}
+
+set heads {}
+set tails {}
+for {set chain 0} {$chain <= $capture_chains} {incr chain} {
+  lappend heads [chain_head $block $chain]
+  lappend tails [chain_tail $block $chain]
+}
+
+# Old links off. The RTL drives scan_out with 0, and that tie goes the first time.
+set old_nets {}
+foreach inst [$block getInsts] {
+  set scan_in [$inst findITerm SCD]
+  if {$scan_in != "NULL" && [$scan_in getNet] != "NULL"} {
+    lappend old_nets [[$scan_in getNet] getName]
+    $scan_in disconnect
+  }
+}
+foreach tail $tails {
+  lassign $tail kind object
+  set net [$object getNet]
+  if {$net != "NULL"} {
+    lappend old_nets [$net getName]
+    $object disconnect
+  }
+}
+set head_names [lmap net $heads {$net getName}]
+foreach name [lsort -unique $old_nets] {
+  set net [$block findNet $name]
+  if {$net != "NULL" && $name ni $head_names} {
+    prune $net
+  }
+}
+
+# Clock domain of every flop, traced from the clock ports through clock gates and buffers
+set domain [dict create]
+foreach clock {cap_clk hclk} {
+  set nets [list [[$block findBTerm $clock] getNet]]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[$inst findITerm SCD] != "NULL"} {
+        dict set domain [$inst getName] $clock
+      } elseif {[regexp {__(sdlclkp|dlclkp|clkbuf|buf|clkinv|inv)_} [[$inst getMaster] getName]]} {
+        lappend nets [repeater_output $inst]
+      }
+    }
+  }
+}
+
+# Scan flops with their places
+set flops {cap_clk {} hclk {}}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] == "NULL"} {
+    continue
+  }
+  if {![dict exists $domain [$inst getName]]} {
+    utl::error FLW 931 "Scan flop [$inst getName] has no clock from cap_clk or hclk."
+  }
+  set box [$inst getBBox]
+  dict lappend flops [dict get $domain [$inst getName]] [list $inst [$box xMin] [$box yMin]]
+}
+
+# Order within a chain: bands of 20 um, walked east and west in turn
+proc snake {members band} {
+  set keyed {}
+  foreach member $members {
+    lassign $member inst x y
+    set row [expr {$y / $band}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# Chains 0 to 14 split the capture domain into stripes of equal count from west to east
+set capture [lsort -integer -index 1 [dict get $flops cap_clk]]
+set total [llength $capture]
+set chains {}
+for {set chain 0} {$chain < $capture_chains} {incr chain} {
+  set first [expr {$chain * $total / $capture_chains}]
+  set last [expr {($chain + 1) * $total / $capture_chains - 1}]
+  lappend chains [snake [lrange $capture $first $last] $band]
+}
+lappend chains [snake [dict get $flops hclk] $band]
+
+# Stitch from each head through the flops to the tail
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set members [lindex $chains $chain]
+  set net [lindex $heads $chain]
+  foreach inst $members {
+    [$inst findITerm SCD] connect $net
+    set q [$inst findITerm Q]
+    set net [$q getNet]
+    if {$net == "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_scan_q"]
+      $q connect $net
+    }
+  }
+  lassign [lindex $tails $chain] kind object
+  $object connect $net
+
+  set clock [expr {$chain < $capture_chains ? "cap_clk" : "hclk"}]
+  utl::info FLW 932 "Scan chain $chain ($clock): [llength $members] flops."
+}
