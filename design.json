@@ -53,7 +53,20 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=traffic",
+      "+test=runs",
+      "+test=markers",
+      "+test=overflow",
+      "+test=word_ends",
+      "+test=captures",
+      "+test=capture_reset",
+      "+test=fabric_reset",
+      "+test=both_resets",
+      "+test=workload",
+      "+test=traffic +seed=2",
+      "+test=protocol +seed=3"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/scu_model.py",

@@ -323,9 +323,14 @@ A decoder takes a gap record of count n as n kept vectors that are missing at
 that place in the stream. The vector coded next is the first kept vector
 after them.
 
-Overflow needs the link to fall behind. No vector is dropped while the link
-takes words at least as fast as records fill them, averaged over a stretch
-that the 512 words of staging can absorb, such as a refresh stall.
+Staging writes one word a cycle into its SRAMs, so records longer than a word
+pile up in the entrance queue. The queue absorbs about 640 bits beyond one
+word a slot (eight all-literal vectors in a row, for example) before overflow
+starts, and then drains at the rate that shorter records leave free. The 512
+words of SRAM absorb the link's stalls, such as a refresh. No vector is
+dropped while neither fills, so a stream that averages one word a vector
+over a long stretch can still overflow if it holds a longer burst of large
+records.
 
 Link
 ----
@@ -402,7 +407,7 @@ value.
    * - 0x00C
      - ``STATUS``
      - RO
-     - 0x8 while the capture domain is in reset
+     - 0, with bit 3 as below
      - bit 0 ``ACTIVE``, bit 1 ``BUSY`` (sweep or stop under way),
        bit 2 ``OVERFLOW``, bit 3 ``CAP_RESET``
    * - 0x010
@@ -424,9 +429,10 @@ value.
 
 ``STATUS`` bits 2:0 and the three counts are copies of capture-side values,
 brought over by the same repeating transfer, so they lag by up to one transfer
-round. ``CAP_RESET`` comes through its own synchronizer and is 1 within three
-``hclk`` cycles of the capture domain entering reset, and 0 again within
-three cycles of it leaving. A capture-side value that changes in the same
+round. ``CAP_RESET`` comes through its own synchronizer. It is 1 within three
+``hclk`` cycles of the capture domain entering reset (the third ``cap_clk``
+edge after ``cap_rst_n`` falls), and 0 again within three cycles of it
+leaving. A capture-side value that changes in the same
 cycle as a read returns the value before the change.
 
 Resets
