@@ -159,3 +159,36 @@ Second review
      - serious
      - The link buffer holds four words, so a word leaves every cycle.
      - bench ``workload`` with records close to one word
+
+Weaknesses found later
+----------------------
+
+These came up while the design was built and tested. They are open, and each
+is listed with what covers it so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Case
+     - Severity
+     - Status
+     - Covered by
+   * - W1
+     - A burst of large records (more than about eight all-literal vectors in
+       a row, with the link always ready) overflows, although the stream may
+       average under one word a vector over a longer stretch. The SRAMs take
+       one word a cycle, so only the 16-word entrance queue absorbs records
+       over one word.
+     - serious
+     - open; the specification states the limit. A larger queue costs 128
+       flops a word.
+     - bench ``overflow`` (an eight-vector literal burst is absorbed)
+   * - W2
+     - The 12-cycle bound cannot be seen at the ports, so no testbench check
+       measures it end to end.
+     - minor
+     - covered by assertions on the run age, the fixed pipeline and the
+       queue, which hold in every bench run
+     - RTL assertions in the qualifier and staging
