@@ -19,3 +19,21 @@ xcheck-netlist: $(SYNTH_DIR)/$(TOP).v $(XCHECK_TB) $(SRAM_MODELS)
 	poppy sim -nospecify $(CELL_MODELS) $(SRAM_MODELS) $(SYNTH_DIR)/$(TOP).v $(XCHECK_TB) --top scu_reset_x_tb --seed 1 \
 	  >$(XCHECK_DIR)/netlist.log 2>&1; status=$$?; grep -v warning $(XCHECK_DIR)/netlist.log | tail -3; \
 	  test $$status -eq 0 && grep -q '^PASS' $(XCHECK_DIR)/netlist.log
+
+# Scan shift through every chain of the routed netlist, from unknown state.
+# The flops that the chains pass through must be every scan flop there is.
+SCAN_DIR := build/scan
+SCAN_TB := tests/scan/scu_scan_tb.sv
+SCAN_NETLIST ?= build/layout/final.v
+
+.PHONY: scan-shift
+
+scan-shift: $(SCAN_TB) $(SRAM_MODELS)
+	test -f $(SCAN_NETLIST)
+	mkdir -p $(SCAN_DIR)
+	poppy sim -nospecify $(CELL_MODELS) $(SRAM_MODELS) $(SCAN_NETLIST) $(SCAN_TB) --top scu_scan_tb --seed 1 \
+	  >$(SCAN_DIR)/shift.log 2>&1; status=$$?; grep -v warning $(SCAN_DIR)/shift.log | tail -18; test $$status -eq 0
+	grep -q '^PASS' $(SCAN_DIR)/shift.log
+	chained=$$(sed -n 's/^CHAIN FLOPS //p' $(SCAN_DIR)/shift.log); \
+	  present=$$(grep -cE '^ *sky130_fd_sc_hd__s(e)?df[a-z]*_[0-9]+ ' $(SCAN_NETLIST)); \
+	  echo "scan flops in the netlist $$present, on chains $$chained"; test "$$chained" -eq "$$present"
