@@ -361,8 +361,9 @@ taken during the sweep. Capture is active from the cycle after the sweep.
 When the capture side sees ``ENABLE`` fall while capture is active, the
 slot's vector is not taken and the open run closes in that slot. If
 overflow is on, the capture side takes no more vectors, waits until there is
-room, and writes the gap record if any vector was dropped. The pad then
-follows, and the capture side is idle once the pad is in staging. A fall seen
+room, and writes the gap record if any vector was dropped. The pad follows
+in the same slot, which is the slot of the stop when overflow was off, and
+the capture side is idle once the pad is in staging. A fall seen
 during the sweep lets the sweep finish and then writes the pad alone, so every
 capture that starts ends with exactly one pad. A rise seen while the capture
 side is still stopping starts a new sweep after the pad.
@@ -481,7 +482,8 @@ rises.
    * - both
      - as for ``cap_rst_n``
      - as for ``hresetn``
-     - both sides idle, then the reset values are sent
+     - both sides idle. A request that was waiting when the resets overlapped
+       is never taken, and the reset values are sent afterwards.
 
 While the capture domain is in reset no vector is taken, ``mc_valid`` is 0,
 and register accesses behave as at any other time, with ``STATUS`` reading
