@@ -1,5 +1,5 @@
 # Dufftown-SCU, the one flat level
-include = "signoff/dufftown_scu.limits.toml"
+include = ["signoff/dufftown_scu.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -43,3 +43,36 @@ scheme = "reset"
 from = ["cap_rst_n"]
 modes = ["func"]
 reason = "the capture reset enters through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.control_request", "u_capture_ctrl.control_acknowledge"]
+reason = "request and acknowledge of the repeating control transfer, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync.third_stage"]
+reason = "the capture domain's reset state, brought to hclk for STATUS.CAP_RESET through its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.control_enable", "u_ahb_regs.control_interval"]
+to = ["u_capture_ctrl.enable", "u_capture_ctrl.interval"]
+reason = "control holding register, loaded only while the handshake is idle and taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_capture_ctrl.status_active", "u_capture_ctrl.status_busy", "u_capture_ctrl.status_overflow", "u_capture_ctrl.status_vector_count", "u_capture_ctrl.status_drop_count", "u_capture_ctrl.status_word_count"]
+to = ["u_ahb_regs.active", "u_ahb_regs.busy", "u_ahb_regs.overflow", "u_ahb_regs.vector_count", "u_ahb_regs.drop_count", "u_ahb_regs.word_count"]
+reason = "status holding register, loaded with the acknowledge and copied on the synchronized acknowledge"
+
+# structure
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the register file has no wait states and never answers with an error"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "only word accesses are defined, sequential and non-sequential transfers are treated alike, and no register has writable bits above bit 15"
