@@ -3,10 +3,13 @@ include = ["signoff/dufftown_scu.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/dufftown_scu.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # modes
 [[mode]]
