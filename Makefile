@@ -12,7 +12,7 @@ CELLS_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 CELL_MODELS := -DFUNCTIONAL -DUNIT_DELAY= $(CELLS_DIR)/primitives.v $(CELLS_DIR)/sky130_fd_sc_hd.v
 SRAM_MODELS := $(wildcard tb/models/*.v)
 
-.PHONY: all model-test lint unit sim bench-quick signoff-function early check-floorplan ci signoff clean
+.PHONY: all model-test lint unit sim signoff-function early ci signoff signoff-power-sources clean
 
 all: ci
 
@@ -60,6 +60,17 @@ early: build/layout/placed.def
 
 ci:
 	bash .ci/run
+
+# Every result from a clean checkout: layout to GDS, the whole sign-off, and
+# the project's own checks of what sign-off does not measure
+signoff-power-sources: build/layout/final.def
+	$(PYTHON) scripts/power_sources.py build/layout/final.def signoff/power_sources.toml
+	git diff --exit-code signoff/power_sources.toml
+
+signoff: finish
+	$(MAKE) signoff-power-sources
+	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/$(TOP); status=$$?; \
+	  $(MAKE) xcheck scan-shift check-floorplan || status=1; exit $$status
 
 clean:
 	rm -rf build/sim build/synth build/layout build/equiv build/signoff
