@@ -201,3 +201,64 @@ second stage also clears the link's valid flags, one edge before the rest
 of the domain, so ``mc_valid`` and the words behind it never change inside
 the memory controller's setup window. In scan mode the stages are bypassed
 and the port drives the resets directly.
+
+Floorplan
+---------
+
+The outline follows from the starting utilization. Synthesis gives 801,775
+um2 of cells, and scan flops and taps bring that to about 0.943 mm2. At 55%
+the free area must be 1.714 mm2. The fourteen SRAMs take 3.045 mm2 and the
+part of the keep-out inside the core 0.119 mm2, so the core is 4.878 mm2,
+or 2,517.12 x 1,936.64 um at 1.30:1 (5,472 sites by 712 rows). The die adds
+5.5 um on each side, 2,528.16 x 1,947.52 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place (lower-left corner, um)
+     - Orientation
+     - Why
+   * - lanes 0 to 7
+     - two columns at x = 30.8 and 535.9, rows at y = 65.6, 534.8, 1004.0
+       and 1480.1
+     - R0, read edge up
+     - next to the state pins on the west edge; each lane's window sits in
+       the channel above its SRAM
+   * - lanes 8 and 9
+     - north row at x = 1104.5 and 1609.5, y = 1480.1
+     - MX, read edge down
+     - their windows fill the open band below them
+   * - staging slices 0 and 1
+     - south row at x = 1104.5 and 1812.9, y = 67.3
+     - R0, read edge up
+     - the write edges face the south edge's logic
+   * - staging slices 2 and 3
+     - x = 1104.5 and 1812.9, y = 598.6
+     - MX, read edge down
+     - read edges face slices 0 and 1 across the 110 um link channel
+
+Every SRAM keeps at least 25 um at its sides and at least 60 um at its top
+and bottom edges, where most of its pins are, and no two macros abut. The
+state pins are on the west edge, the link's 130 pins on the east edge in the
+link channel, the timestamp pins on the north edge between the west block
+and the keep-out, and the AHB and scan pins on the south edge. The keep-out
+is a placement blockage and a routing blockage on every layer, the rows stop
+1.5 um short of it, and the grid's straps end at its edge.
+
+The first arrangement followed the architecture, with SRAM rows along the
+north and south edges, and a second one put lanes 8 and 9 under the staging
+block. Both overflowed at global routing, because the windows (about 1,090
+flops each with their compare and steering logic) were pushed into narrow
+channels far from their lanes. The run records ``route-55`` and
+``layout-55`` give the figures.
+
+Power grid
+----------
+
+The grid has met1 rails on every row, met4 straps of 1.6 um at a 27.14 um
+pitch and met5 straps of 1.6 um at a 27.2 um pitch, and the met5 straps
+cross every SRAM and drop onto its met4 supply ring. Every layer stops at the
+keep-out. For IR analysis the grid is fed only at the ends of the met5
+straps on the block's west and east edges, which is where the chip's grid
+connects, and each SRAM draws 8 mW.
