@@ -6,16 +6,26 @@ LAYOUT_SDC ?= constraints/func.sdc
 LAYOUT_VIEWS ?= build/views
 LAYOUT_CORES ?= 8
 LAYPNR ?= /usr/local/bin/laypnr
+LAYOUT_SCRIPTS ?= flow
 
 LAYOUT_WORK = $(abspath $(LAYOUT_DIR))
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/sky130hd/dufftown_scu/base
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(abspath $(wildcard $(LAYOUT_VIEWS)/*.lef))
 
+# The clock tree's own options of laypnr: a slew aim at the sinks and a skew
+# bound, so that the tree does not spend skew on timing. The tree nets get no
+# non-default rule, because timing repair after the tree stopped on them. A
+# larger slew aim gave a shallower tree but broke the 150 ps that sign-off
+# allows at clock pins at the typical corner.
+LAYOUT_CTS_ARGS = -max_sink_slew 1.0 -max_skew 0.15 -apply_ndr none
+
 # Each stage runs its do- target, so that make here alone decides what is out
 # of date. The -o options keep the flow from rebuilding the netlist it is given.
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  DESIGN_CONFIG=$(abspath $(LAYOUT_SCRIPTS)/config.mk) \
+  CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
+  POST_DETAIL_ROUTE_TCL=$(abspath tools/hooks/post_route.tcl) \
   WORK_HOME=$(LAYOUT_WORK) \
   OPENROAD_EXE=$(LAYPNR) \
   NUM_CORES=$(LAYOUT_CORES) \
@@ -26,21 +36,23 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # What each stage reads besides the stage before it
 LAYOUT_VIEW_FILES = $(wildcard $(LAYOUT_VIEWS)/*.lef $(LAYOUT_VIEWS)/*.lib)
-SYNTH_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_VIEW_FILES) flow/config.mk
-FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
-  flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/repair.tcl flow/padding.tcl
-CTS_INPUTS = flow/config.mk
-ROUTE_INPUTS = flow/config.mk
-FINISH_INPUTS = flow/config.mk
+SYNTH_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_VIEW_FILES) $(LAYOUT_SCRIPTS)/config.mk
+FLOORPLAN_INPUTS = $(LAYOUT_SCRIPTS)/config.mk $(LAYOUT_SCRIPTS)/floorplan.tcl $(LAYOUT_SCRIPTS)/scan_swap.tcl $(LAYOUT_SCRIPTS)/macros.tcl \
+  $(LAYOUT_SCRIPTS)/tapcell.tcl $(LAYOUT_SCRIPTS)/pdn.tcl
+PLACE_INPUTS = $(LAYOUT_SCRIPTS)/config.mk $(LAYOUT_SCRIPTS)/scan_stitch.tcl $(LAYOUT_SCRIPTS)/pins.tcl $(LAYOUT_SCRIPTS)/repair.tcl $(LAYOUT_SCRIPTS)/padding.tcl
+CTS_INPUTS = $(LAYOUT_SCRIPTS)/config.mk $(LAYOUT_SCRIPTS)/padding.tcl $(LAYOUT_SCRIPTS)/post_cts.tcl
+ROUTE_INPUTS = $(LAYOUT_SCRIPTS)/config.mk $(LAYOUT_SCRIPTS)/global_route.tcl $(LAYOUT_SCRIPTS)/antennas.tcl \
+  tools/hooks/post_route.tcl
+FINISH_INPUTS = $(LAYOUT_SCRIPTS)/config.mk
 
 .PHONY: floorplan place cts route finish check-floorplan layout-clean
 
 floorplan: $(LAYOUT_DIR)/floorplan.def
 place: $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.png $(LAYOUT_DIR)/placed_timing.rpt
-cts: $(LAYOUT_RESULTS)/4_cts.odb
+cts: $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_DIR)/cts_report.txt
 route: $(LAYOUT_RESULTS)/5_route.odb
-finish: $(LAYOUT_DIR)/final.def
+finish: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/routed.png \
+  $(LAYOUT_DIR)/final_report.txt
 
 # Netlist and constraints
 $(LAYOUT_RESULTS)/1_synth.odb: $(SYNTH_INPUTS)
@@ -67,6 +79,10 @@ $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/4_cts.odb $(ROUTE_INPUTS)
 $(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/5_route.odb $(FINISH_INPUTS)
 	$(LAYOUT_FLOW) do-finish
 
+# The merge streams the final DEF with the SRAMs' own GDS
+$(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_final.odb
+	$(LAYOUT_FLOW) do-gds
+
 # OpenROAD can't read laypnr's database, so stages are also written as DEF
 define layout_def
 $(LAYOUT_DIR)/$(1).def: $(LAYOUT_RESULTS)/$(2).odb
@@ -78,19 +94,40 @@ $(eval $(call layout_def,placed,3_place))
 $(eval $(call layout_def,final,6_final))
 
 # Placed timing at both corners
-$(LAYOUT_DIR)/placed_timing.rpt: $(LAYOUT_RESULTS)/3_place.odb flow/place_report.tcl
-	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/place_report.tcl) RUN_LOG_NAME_STEM=3_timing \
+$(LAYOUT_DIR)/placed_timing.rpt: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_SCRIPTS)/place_report.tcl
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/place_report.tcl) RUN_LOG_NAME_STEM=3_timing \
 	  TIMING_REPORT=$(abspath $@)
 
-# Picture of the placed layout
-$(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/placed.def flow/picture.tcl
+# Clock tree, transition and hold buffers, after the tree and on the final layout
+$(LAYOUT_DIR)/cts_report.txt: $(LAYOUT_RESULTS)/4_cts.odb scripts/layout_report.tcl
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath scripts/layout_report.tcl) RUN_LOG_NAME_STEM=4_report \
+	  REPORT_ODB=4_cts.odb REPORT_SDC=4_cts.sdc REPORT_FILE=$(abspath $@)
+
+$(LAYOUT_DIR)/final_report.txt: $(LAYOUT_RESULTS)/6_final.odb scripts/layout_report.tcl
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath scripts/layout_report.tcl) RUN_LOG_NAME_STEM=6_report \
+	  REPORT_ODB=6_final.odb REPORT_SDC=6_final.sdc REPORT_FILE=$(abspath $@)
+
+# Final netlist, and the GDS with pin shapes also on datatype 20
+$(LAYOUT_DIR)/final.v: $(LAYOUT_RESULTS)/6_final.odb
+	cp $(LAYOUT_RESULTS)/6_final.v $@
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_RESULTS)/6_final.gds scripts/gds_pins.py
+	klayout -zz -r scripts/gds_pins.py -rd input=$< -rd output=$(abspath $@) \
+	  > $(LAYOUT_WORK)/gds_pins.log 2>&1
+
+$(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/final.def $(LAYOUT_SCRIPTS)/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $<) LAYOUT_IMAGE=$(abspath $@) LAYOUT_LEFS="$(LAYOUT_LEFS)" \
-	  openroad -exit -no_splash flow/picture.tcl > $(LAYOUT_WORK)/picture.log 2>&1
+	  openroad -exit -no_splash $(LAYOUT_SCRIPTS)/picture.tcl > $(LAYOUT_WORK)/routed_picture.log 2>&1
+
+# Picture of the placed layout
+$(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/placed.def $(LAYOUT_SCRIPTS)/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $<) LAYOUT_IMAGE=$(abspath $@) LAYOUT_LEFS="$(LAYOUT_LEFS)" \
+	  openroad -exit -no_splash $(LAYOUT_SCRIPTS)/picture.tcl > $(LAYOUT_WORK)/picture.log 2>&1
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/floorplan.def
 	CHECK_DEF=$(abspath $(LAYOUT_DIR)/placed.def) CHECK_FLOORPLAN_DEF=$(abspath $(LAYOUT_DIR)/floorplan.def) \
-	  CHECK_CONFIG=$(abspath flow/config.mk) CHECK_LEFS="$(LAYOUT_LEFS)" \
+	  CHECK_CONFIG=$(abspath $(LAYOUT_SCRIPTS)/config.mk) CHECK_LEFS="$(LAYOUT_LEFS)" \
 	  openroad -exit -no_splash scripts/check_floorplan.tcl
 
 layout-clean:
