@@ -73,3 +73,31 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 
 # Reports
 export SKIP_REPORT_METRICS = 1
+
+# Repair
+# Every net is repaired to 1.0 ns at the slow corner (1.5 ns less 34%), so the
+# frozen tree and flop outputs meet the production limit without an ECO.
+export SLEW_MARGIN = 34
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.06
+
+# Clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export CONSTRAINTS_SDC = $(FLOW_SDC)
+
+# Route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+# Global routing still counts overflow in the macro gaps that detailed routing
+# clears, so the flow goes on past it
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+export DETAILED_ROUTE_END_ITERATION = 20
+# The flow clears the repair margins before detailed routing, so the hook
+# gets its own
+export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export ROUTED_MAX_TRANSITION = 1.0
+
+# Finish
+export USE_FILL = 1

@@ -18,7 +18,9 @@ foreach layer [$tech getLayers] {
   }
 }
 
-# Rows stop at the keep-out
+# Rows stop 1.5 um short of the keep-out. Cells that touched its edge left
+# met1 spacing errors against the obstruction that the router could not clear.
+set row_end [expr {$keepout_x - [ord::microns_to_dbu 1.5]}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMax] <= $keepout_y || [$box xMax] <= $keepout_x} {
@@ -30,7 +32,7 @@ foreach row [$block getRows] {
   set direction [$row getDirection]
   set spacing [$row getSpacing]
   lassign [$row getOrigin] origin_x origin_y
-  set sites [expr {($keepout_x - $origin_x) / $spacing}]
+  set sites [expr {($row_end - $origin_x) / $spacing}]
   odb::dbRow_destroy $row
   if {$sites > 0} {
     odb::dbRow_create $block $name $site $origin_x $origin_y $orient $direction $sites $spacing

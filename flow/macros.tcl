@@ -5,7 +5,7 @@ set db [ord::get_db]
 
 set side 25.0
 set channel 60.0
-set middle_channel 100.0
+set middle_channel 110.0
 
 proc microns {dbu} {
   return [ord::dbu_to_microns $dbu]
@@ -56,22 +56,22 @@ set dictionary_height [microns [$dictionary_master getHeight]]
 set staging_width [microns [$staging_master getWidth]]
 set staging_height [microns [$staging_master getHeight]]
 
-# Width beyond the tightest fit widens the west strip, where the state input
-# pins and the qualifier are, and the gap between the dictionary columns and
-# the staging block, which carries the lanes' results east.
+# Width beyond the tightest fit all goes into the channel between the
+# dictionary columns and the staging block, which carries the west block's
+# traffic north and south and overflowed first. The west strip keeps 25 um.
 set tightest [expr {5 * $side + 2 * $dictionary_width + 2 * $staging_width}]
 set spare_x [expr {max(0.0, floor(($core_x1 - $core_x0 - $tightest - 5 * $site_width) / 2 / $site_width) * $site_width)}]
 
 # Columns, west to east
-set west_column [on_sites [expr {$core_x0 + $side + $spare_x}] $core_x0 $site_width]
+set west_column [on_sites [expr {$core_x0 + $side}] $core_x0 $site_width]
 set east_column [on_sites [expr {$west_column + $dictionary_width + $side}] $core_x0 $site_width]
-set staging_west [on_sites [expr {$east_column + $dictionary_width + $side + $spare_x}] $core_x0 $site_width]
+set staging_west [on_sites [expr {$east_column + $dictionary_width + $side + 2 * $spare_x}] $core_x0 $site_width]
 set staging_east [on_sites [expr {$staging_west + $staging_width + $side}] $core_x0 $site_width]
-set south_row_east [on_sites [expr {$staging_west + $dictionary_width + $side}] $core_x0 $site_width]
+set north_row_east [on_sites [expr {$staging_west + $dictionary_width + $side}] $core_x0 $site_width]
 
-# Dictionary rows, lanes 0 to 7 in two columns and lanes 8 and 9 under the
-# staging block. Height beyond the tightest fit goes into the three channels
-# between the rows, in whole steps of the 6.9 um grid.
+# Dictionary rows, lanes 0 to 7 in two columns and lanes 8 and 9 in the north
+# row east of them. Height beyond the tightest fit goes into the three
+# channels between the rows, in whole steps of the 6.9 um grid.
 set first_top [top_at_or_above [expr {$core_y0 + $channel + $dictionary_height}]]
 set pitch [expr {[top_at_or_above [expr {$first_top + $channel + $dictionary_height}]] - $first_top}]
 set spare_steps [expr {int(floor(($core_y1 - $channel - $first_top - 3 * $pitch) / 6.9 + 1e-9))}]
@@ -80,23 +80,27 @@ for {set row 0} {$row < 4} {incr row} {
   lappend tops [expr {$first_top + $row * $pitch + ($spare_steps * $row / 3) * 6.9}]
 }
 
-# The upper staging pair goes as high as the keep-out allows, to widen the
-# middle channel for the link logic.
-set die [$block getDieArea]
-set keepout_y [expr {[microns [$die yMax]] - $::env(KEEPOUT_SIZE)}]
-set lower_top [top_at_or_above [expr {[lindex $tops 0] + $channel + $staging_height}]]
-set upper_top [top_at_or_below [expr {$keepout_y - $channel}]]
+# Staging sits on the south edge with its read edges facing the link channel,
+# and lanes 8 and 9 stand in the north row above it. The band between them is
+# the one open area wide enough for whole windows, so it is kept in one piece.
+set lower_top [top_at_or_above [expr {$core_y0 + $channel + $staging_height}]]
+set upper_top [top_at_or_above [expr {$lower_top + $middle_channel + $staging_height}]]
+set north_top [lindex $tops 3]
 
 # Fit
-set upper_bottom [expr {$upper_top - $staging_height}]
-if {$upper_bottom - $lower_top < $middle_channel} {
-  utl::error FLW 912 "Middle channel of [format %.2f [expr {$upper_bottom - $lower_top}]] um is under $middle_channel um."
-}
+set die [$block getDieArea]
+set keepout_x [expr {[microns [$die xMax]] - $::env(KEEPOUT_SIZE)}]
 if {$staging_east + $staging_width + $side > $core_x1 + 1e-6} {
   utl::error FLW 913 "Staging block ends [format %.2f [expr {$staging_east + $staging_width}]] um, past the core less $side um."
 }
-if {[lindex $tops 3] + $channel > $core_y1 + 1e-6} {
-  utl::error FLW 914 "North dictionary row tops at [lindex $tops 3] um, within $channel um of the core edge."
+if {$north_top + $channel > $core_y1 + 1e-6} {
+  utl::error FLW 914 "North dictionary row tops at $north_top um, within $channel um of the core edge."
+}
+if {$north_row_east + $dictionary_width + $side > $keepout_x + 1e-6} {
+  utl::error FLW 915 "Lane 9 ends within $side um of the keep-out."
+}
+if {$north_top - $dictionary_height - $upper_top < $channel} {
+  utl::error FLW 916 "Band above the staging block is under $channel um."
 }
 
 # Placed by the top edge, which the 6.9 um grid applies to
@@ -112,8 +116,8 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set x [expr {$lane % 2 ? $east_column : $west_column}]
   place [dict get $dictionaries $lane] $x [lindex $tops [expr {$lane / 2}]] R0
 }
-place [dict get $dictionaries 8] $staging_west [lindex $tops 0] R0
-place [dict get $dictionaries 9] $south_row_east [lindex $tops 0] R0
+place [dict get $dictionaries 8] $staging_west $north_top MX
+place [dict get $dictionaries 9] $north_row_east $north_top MX
 
 # Staging slices 0 and 1 below the middle channel, 2 and 3 above it
 place [dict get $slices 0] $staging_west $lower_top R0

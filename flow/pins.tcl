@@ -64,8 +64,18 @@ set west_from [expr {$die_y1 / 4}]
 set west_to [expr {3 * $die_y1 / 4}]
 set_io_pin_constraint -pin_names [ports {st_* cap_clk cap_rst_n}] -region left:$west_from-$west_to
 
-# Timestamp on the north edge between the north macro row and the keep-out
-set north_from [expr {$north_row_east + $margin}]
+# Timestamp on the north edge, from the end of the west block to the keep-out
+set north_boxes [lsort -real -index 0 [lmap box $dictionaries {
+  if {[lindex $box 3] > $north_row_top - 1.0} { set box } else { continue }
+}]]
+set block_east [lindex $north_boxes 0 2]
+foreach box [lrange $north_boxes 1 end] {
+  if {[lindex $box 0] - $block_east > 2 * $margin} {
+    break
+  }
+  set block_east [lindex $box 2]
+}
+set north_from [expr {$block_east + $margin}]
 set north_to [expr {$keepout_x - $margin}]
 set_io_pin_constraint -pin_names [ports {ts_*}] -region top:$north_from-$north_to
 

@@ -52,4 +52,9 @@ foreach inst [$block getInsts] {
 # buffer tree and the shift paths get hold repair.
 unset_case_analysis [get_ports scan_en]
 
+# scan_en is constant in both signed-off modes, so its own setup paths exist
+# only here. Against the functional budget they cross into the fabric domain
+# and would pull repair away from real paths.
+set_false_path -setup -from [get_ports scan_en]
+
 utl::info FLW 902 "Scan flops: $swapped swapped in, $kept synchronizer first stages kept."
