@@ -28,3 +28,33 @@ cells (macros excluded). A dash means the stage did not produce the figure.
      - 
      - 801,775 at depth 64
      - ``synth-depth.rst``
+   * - route-55
+     - f57c695
+     - global route
+     - +0.817 (placed)
+     - 0
+     - -0.246 (placed)
+     - 34,750 to 16,765
+     - 
+     - 
+     - ``route-55.rst``
+   * - cts-first
+     - f57c695
+     - clock tree
+     - +0.452 (``scan_en`` at 0)
+     - 0
+     - +0.067
+     - 
+     - 
+     - 1,031,191
+     - ``cts-first.rst``
+   * - layout-55
+     - 5854909
+     - GDS
+     - +0.312
+     - 0
+     - +0.065
+     - 15,268
+     - 0
+     - 1,026,297
+     - ``layout-55.rst``
