@@ -1,7 +1,8 @@
 # Synthesis and equivalence
 
 SYNTH_DIR := build/synth
-EQUIV_DIR := build/equiv
+EQUIV_DIR ?= build/equiv
+EQUIV_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 TRIAL_DIR := build/synth_trial
 SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SRAM_NAMES := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
@@ -13,7 +14,7 @@ SYNTH_INPUTS := $(RTL) tools/synth.tcl constraints/func.sdc $(SRAM_LEFS) $(SRAM_
 # equivalence check compares functional mode only, so they are taken off.
 DROP_SCAN_OUT := perl -0777 -pe 's/^(module\s+\w+\s*\([^;]*?),\s*scan_out\b/$$1/m; s/^(\s*)output\s+(\[15:0\]\s+)?scan_out\s*;/$$1wire $$2scan_out;/m'
 
-.PHONY: views synth synth-trial equiv
+.PHONY: views synth synth-trial equiv equiv-routed
 
 views: $(SRAM_LEFS) $(SRAM_LIBS)
 
@@ -42,17 +43,22 @@ synth-trial: $(SYNTH_INPUTS)
 # so it runs in the real folder with its inputs one level down.
 equiv: $(EQUIV_DIR)/passed
 
-$(EQUIV_DIR)/passed: $(SYNTH_DIR)/$(TOP).v tools/eqcheck/$(TOP).yaml
+$(EQUIV_DIR)/passed: $(EQUIV_NETLIST) tools/eqcheck/$(TOP).yaml
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	gatesyn ref --top $(TOP) --ignore-assertions --remove-port scan_out \
 	  --lib $(SLOW_LIB) $(SRAM_LIBS:%=--lib %) \
 	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL) >$(EQUIV_DIR)/ref.log 2>&1 \
 	  || (cat $(EQUIV_DIR)/ref.log; false)
-	$(DROP_SCAN_OUT) $(SYNTH_DIR)/$(TOP).v >$(EQUIV_DIR)/in/$(TOP).v
+	$(DROP_SCAN_OUT) $(EQUIV_NETLIST) >$(EQUIV_DIR)/in/$(TOP).v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	cp $(SLOW_LIB) $(SRAM_LIBS) $(EQUIV_DIR)/in/
 	cp tools/eqcheck/$(TOP).yaml $(EQUIV_DIR)/job.yaml
 	cd "$$(realpath $(EQUIV_DIR))" && eqcheck --config job.yaml >eqcheck.log 2>&1; \
 	  status=$$?; tail -5 eqcheck.log; echo "eqcheck exit $$status"; test $$status -eq 0
 	touch $@
+
+# The routed netlist, with its scan chains and repair buffers, against the RTL
+equiv-routed:
+	test -f build/layout/final.v
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=build/layout/final.v EQUIV_DIR=build/equiv_routed
