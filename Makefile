@@ -12,7 +12,7 @@ CELLS_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 CELL_MODELS := -DFUNCTIONAL -DUNIT_DELAY= $(CELLS_DIR)/primitives.v $(CELLS_DIR)/sky130_fd_sc_hd.v
 SRAM_MODELS := $(wildcard tb/models/*.v)
 
-.PHONY: all model-test lint unit sim signoff-function early ci signoff signoff-power-sources clean
+.PHONY: all model-test lint unit sim signoff-function layout-signoff early ci signoff signoff-power-sources clean
 
 all: ci
 
@@ -52,7 +52,12 @@ unit-%: tests/unit/%_tb.sv $(RTL) $(SRAM_MODELS)
 
 # sign-off groups that need only the sources
 signoff-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# the routed layout's placement, macros, grid, routing and slack, as sign-off
+# judges them; a miss fails unless signoff/pending lists it
+layout-signoff: finish
+	signoff run $(CONFIG) --only placement,macros,grid,routing,constrained,slack -j $(JOBS) --out build/signoff/layout
 
 # constraints and taps on the placed layout
 early: build/layout/placed.def
