@@ -58,3 +58,13 @@ cells (macros excluded). A dash means the stage did not produce the figure.
      - 0
      - 1,026,297
      - ``layout-55.rst``
+   * - whole2 (sign-off)
+     - 5854909
+     - GDS, whole sign-off
+     - -0.043
+     - -0.697
+     - +0.103
+     - 
+     - 0
+     - 1,026,297
+     - ``signoff-whole.rst``

@@ -9,49 +9,58 @@ memory controller takes them. Control is an AHB-Lite slave at 50 MHz. The
 block is one flat level in sky130hd with fourteen SRAMs, and it is not yet
 signed off.
 
-![Placed layout](doc/images/layout.png)
+![Routed layout](doc/images/layout.png)
 
-The picture is the placed layout of commit f57c695's scripts as rearranged
-later (run `route-55`): ten dictionary SRAMs in the west block and north row,
-the four staging SRAMs on the south edge with the link channel between them,
-and the keep-out at the north-east corner.
+The picture is the routed layout of commit 5854909 (run `layout-55`): eight
+dictionary SRAMs in two west columns, lanes 8 and 9 in the north row with
+their windows in the band below them, the four staging SRAMs on the south
+edge around the link channel, and the empty keep-out at the north-east corner.
 
 ## Targets and results
 
-Figures name the run and the commit of the design that made them. Slacks are
-at the slow corner (ss, 1.60 V, 100 C) with 5% OCV unless noted.
+Figures name the run and the commit of the layout or design that made them.
+Timing is sign-off's, on extracted parasitics, at ss 1.60 V 100 C for setup
+and ff 1.95 V -40 C for hold, with 5% OCV (10% and the slow-corner slowdown
+on the SRAMs, whose view is typical only, so paths through them are
+estimates).
 
 | Target | Required | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Capture clock | 108 MHz (9.259 ns) | constrained; placed worst setup slack +0.274 ns | first placement, f57c695 |
-| Fabric clock | 50 MHz, asynchronous | constrained, crossings bounded by maximum delay | early sign-off, f57c695 |
-| Scan shift | 25 MHz, 16 chains | constrained; 15 chains of 1,196 flops on `cap_clk`, one of 171 on `hclk` | floorplan check, f57c695 |
-| Setup uncertainty | 3% of the period | 0.278, 0.6 and 1.2 ns in the constraints | early sign-off `sdc` PASS |
-| Hold uncertainty | 40 ps | 40 ps in the constraints | early sign-off `sdc` PASS |
-| Max transition | 1.5 ns (base) | 1.5 ns limit; not yet measured on a routed layout | open |
-| Hold buffers | under 2% of cell area after the ECO | not yet measured | open |
-| Port budgets | st 4.2, ts 4.6, mc 3.7, AHB 10 ns | in the constraints, from the mean clock arrival | early sign-off `sdc` PASS |
-| Starting utilization | 55% | 55.1% | floorplan check, f57c695 |
-| Outline | about 1.3:1 | 2528.16 x 1947.52 um die (1.30:1) | floorplan, f57c695 |
-| Cells | about 75,000 | 69,277 synthesized at `WINDOW_DEPTH` 64 | `synth-depth`, 42837bd |
-| SRAMs | 14 | 14 | synthesis |
-| Throughput | one vector a cycle | 1000 vectors per thousand offered | bench `workload`, sign-off `bench` PASS |
-| Static IR drop | 3% per rail | not yet run | open |
-| Keep-out | 350 um square, north-east | no cells, routing blockage on every layer, grid stopped | floorplan check, f57c695 |
-| Signal layers | met1 to met4, grid on met5 | set in the flow | floorplan check |
+| Capture clock | 108 MHz (9.259 ns) | setup WNS -0.043 ns on 28 endpoints, open | `whole2`, 5854909 |
+| Fabric clock | 50 MHz, asynchronous | met; crossings bounded, `crossings` PASS | `whole2`, 5854909 |
+| Scan shift | 25 MHz, 16 chains | setup +8.53 ns, hold +0.10 ns; 15 chains of 1,196 flops on `cap_clk`, one of 171 on `hclk`, shifted end to end | `whole2`; scan shift bench, 5854909 |
+| Hold | 40 ps uncertainty | +0.103 ns at ff | `whole2`, 5854909 |
+| Max transition | 1.5 ns (base) | every pin under 1.0 ns in the flow; no pin over 1.5 ns at sign-off | `layout-55`, `whole2` |
+| Hold buffers | under 2% of cell area after the ECO | 0.42% in the base revision | `layout-55`, 5854909 |
+| Port budgets | st 4.2, ts 4.6, mc 3.7, AHB 10 ns | constrained from the mean clock arrival, `sdc` PASS; port skew 0.40 ns | `whole2`, 5854909 |
+| Starting utilization | 55% | 55.1% | floorplan check, 5854909 |
+| Outline | about 1.3:1 | die 2528.16 x 1947.52 um (1.30:1) | `rtl-freeze` |
+| Cells | about 75,000 | 69,277 synthesized at `WINDOW_DEPTH` 64; 84,933 placed | `synth-depth`; `whole2` |
+| SRAMs | 14 | 14, `macros` PASS | `whole2` |
+| Throughput | one vector a cycle at up to a word a record | 1000 vectors per thousand offered at 115 bits a vector with 5% refresh stalls | bench `workload`, sign-off `bench` PASS |
+| Static IR drop | 3% per rail, 8 mW per SRAM | 1.26% (22.7 mV), fed only at the met5 strap ends on the west and east edges (estimate: SRAM power is the stated 8 mW) | `whole2`, 5854909 |
+| Keep-out | 350 um square, north-east | no cells, routing blockage on every layer, grid stopped at its edge | floorplan check, 5854909 |
+| Signal layers | met1 to met4, grid on met5 | no signal wire on met5 | `whole2` routing |
+| Router DRC | none | 0 violations, no open or short; kit DRC deck found no marker | `whole2` |
 
 ## Status
 
+The design is not signed off. The last whole sign-off run (`whole2`, on the
+layout of commit 5854909) passed 25 checks and failed five, each listed in
+`signoff/pending` with its figure: setup at the slow corner (-0.043 ns), a
+missing port buffer on `scan_in[15]`, the metal fill missing from the GDS
+(in `drc` and `lvs`), and `record`, which needs a passing run. The RTL is
+frozen at ec1bdd1 (`runs/rtl-freeze.rst`).
+
 Closed: the specification and plan (`doc/`), the reference model, the RTL
 of every unit at full size, the self-checking testbench with twelve runs
-(sign-off `bench` PASS, `coverage` PASS, `mutants` PASS with survivors under
-work), the constraints for both modes (`--early` PASS on the placed DEF),
-synthesis with its equivalence proof, the four-state reset check on RTL and
-netlist, and the flow through placement with its floorplan check.
+(`bench`, `coverage`, `mutants`, `gatesim` PASS), the constraints for both
+modes, synthesis and routed netlists proved equal to the RTL, the four-state
+reset check, the scan shift through every chain, placement, clock tree,
+routing and GDS at 55% starting utilization, and the floorplan check.
 
-Open: global routing at 55% starting utilization overflows (run
-`route-55`), the clock tree and routing are being closed, and no whole
-sign-off run has been made yet. Open items stand in `signoff/pending`.
+Open: the five sign-off items above, the production ECO and the hand-off
+views, which come after the base revision is signed off.
 
 ## Using the repository
 
@@ -60,10 +69,13 @@ The test command, which CI runs from a clean checkout:
     bash .ci/run
 
 It runs the reference model's tests, the unit testbenches, sign-off's
-function checks (`lock`, `design`, `bench`, `mutants`), synthesis, the
-equivalence check, the four-state reset check, placement, `signoff run
---early` on the placed DEF and the floorplan check, and ends with a line of
-passed and failed steps. Single steps are `make model-test`, `make unit`,
+function checks (`lock`, `design`, `bench`, `coverage`, `mutants`),
+synthesis, the equivalence check, the four-state reset check, placement,
+`signoff run --early` on the placed DEF, the floorplan check, the layout
+through routing to GDS, the routed netlist's equivalence with the RTL, the
+scan shift and sign-off's layout and slack checks on the routed layout, and
+ends with a line of passed and failed steps. `make signoff` rebuilds every
+result and runs the whole sign-off with the project's own checks. Single steps are `make model-test`, `make unit`,
 `make sim TEST=workload`, `make synth`, `make equiv`, `make xcheck`,
 `make place`, `make early` and `make check-floorplan`.
 
