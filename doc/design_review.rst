@@ -26,7 +26,7 @@ First review
        loses its place.
      - serious
      - The pad is a single 0 bit and every record starts with 1.
-     - bench ``word_ends``; model ``test_r1_word_ends``
+     - bench ``word_ends``; model ``test_r1_word_126_bits_full`` and the two after it
    * - R2
      - X, X, X with the trigger on the third copy, then Y, gave data(X),
        repeat(2), data(Y), and the trigger was lost.
@@ -39,7 +39,7 @@ First review
      - serious
      - Overflow closes the run at once, and the first vector coded after a
        gap is always a data record.
-     - bench ``overflow``; model ``test_r3_overflow_in_run``
+     - bench ``overflow``; model ``test_r3_overflow_inside_run_ends_on_copy``
    * - R4
      - The 12-cycle bound covered only a record's first bit and not folded
        copies.
@@ -48,14 +48,14 @@ First review
        entrance queue that takes every chunk in one cycle, and a run closes
        when its oldest copy is four slots old.
      - assertions in the qualifier and staging in every bench run; model
-       ``test_r4_run_closes``
+       ``test_r4_run_closes_at_four_slots``
    * - R5
      - A second capture folded its first vector into the old run and coded
        against the old windows.
      - serious
      - The enable sweep also resets every window, the run, the last coded
        vector and the marker count.
-     - bench ``captures``; model ``test_r5_two_captures``
+     - bench ``captures``; model ``test_r5_two_captures_on_same_data``
    * - R6
      - The first AHB transfer after ``hresetn`` was lost behind a two-flop
        release.
@@ -77,7 +77,7 @@ First review
      - serious
      - The base layout builds the clock tree and every flop-driven net to
        1.0 ns.
-     - transition report on the base layout (with the clock tree)
+     - the layout report of run ``layout-55`` (clock pins 0.256 ns, flop outputs 0.977 ns)
    * - R9
      - Five north SRAMs did not fit west of the keep-out.
      - serious
@@ -105,13 +105,13 @@ First review
      - An interval of 1 or 2 could put two markers in one slot.
      - minor
      - Markers count data records only.
-     - bench ``markers``; model ``test_m1_interval_one``
+     - bench ``markers``; model ``test_m1_interval_of_one``
    * - M2
      - Window entries that reset to one value gave a hit vector with many
        bits.
      - minor
      - Entries reset to W[i] = i.
-     - model ``test_m2_window_distinct``; bench ``captures``
+     - model ``test_m2_initial_window_distinct``; bench ``captures``
    * - M3
      - The SRAMs have a typical view only.
      - minor
@@ -145,8 +145,8 @@ Second review
      - The gap record carries a trigger bit, a stop during overflow waits for
        room and writes the gap before the pad, and the sweep clears the drop
        count.
-     - bench ``overflow``; model ``test_gap_trigger`` and
-       ``test_stop_in_overflow``
+     - bench ``overflow``; model ``test_trigger_dropped_during_overflow`` and
+       ``test_stop_during_overflow``
    * - S3
      - The asynchronous assertion of ``cap_rst_n`` reached the D inputs of the
        link's output flops inside their setup window.
