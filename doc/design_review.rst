@@ -81,8 +81,10 @@ First review
    * - R9
      - Five north SRAMs did not fit west of the keep-out.
      - serious
-     - Five SRAMs in the south row, four in the north row, one in the middle
-       band.
+     - No row of five on the north edge. The arrangement that routes has
+       lanes 0 to 7 in two west columns, lanes 8 and 9 in the north row west
+       of the keep-out and the staging block on the south edge, and it is
+       shown to fit with its channels.
      - ``make check-floorplan`` on the placed layout
    * - R10
      - SRAM pins on the side edges were covered by abutted macros.
@@ -99,7 +101,7 @@ First review
    * - R12
      - 130 link pins did not fit a 60 um channel on the east edge.
      - serious
-     - The staging middle channel is at least 100 um high.
+     - The staging block's link channel is 110 um high.
      - ``make check-floorplan``
    * - M1
      - An interval of 1 or 2 could put two markers in one slot.
