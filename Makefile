@@ -12,7 +12,7 @@ CELLS_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 CELL_MODELS := -DFUNCTIONAL -DUNIT_DELAY= $(CELLS_DIR)/primitives.v $(CELLS_DIR)/sky130_fd_sc_hd.v
 SRAM_MODELS := $(wildcard tb/models/*.v)
 
-.PHONY: all model-test lint unit sim signoff-function layout-signoff early ci signoff signoff-power-sources clean
+.PHONY: all model-test lint unit sim signoff-function layout-signoff check-targets early ci signoff signoff-power-sources clean
 
 all: ci
 
@@ -59,6 +59,12 @@ signoff-function:
 layout-signoff: finish
 	signoff run $(CONFIG) --only placement,macros,grid,routing,constrained,slack -j $(JOBS) --out build/signoff/layout
 
+# targets that sign-off does not measure: transition of the clock tree and
+# flop-driven nets against the production 1.0 ns, and the hold-buffer share
+check-targets:
+	test -f build/layout/final_report.txt
+	$(PYTHON) scripts/check_targets.py build/layout/final_report.txt
+
 # constraints and taps on the placed layout
 early: build/layout/placed.def
 	signoff run $(CONFIG) --early build/layout/placed.def --out build/signoff/early
@@ -75,7 +81,7 @@ signoff-power-sources: build/layout/final.def
 signoff: finish
 	$(MAKE) signoff-power-sources
 	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/$(TOP); status=$$?; \
-	  $(MAKE) xcheck scan-shift check-floorplan || status=1; exit $$status
+	  $(MAKE) xcheck scan-shift check-floorplan check-targets || status=1; exit $$status
 
 clean:
 	rm -rf build/sim build/synth build/layout build/equiv build/signoff
