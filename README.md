@@ -42,6 +42,10 @@ estimates).
 | Keep-out | 350 um square, north-east | no cells, routing blockage on every layer, grid stopped at its edge | floorplan check, 5854909 |
 | Signal layers | met1 to met4, grid on met5 | no signal wire on met5 | `whole2` routing |
 | Router DRC | none | 0 violations, no open or short; kit DRC deck found no marker | `whole2` |
+| Latency to staging | at most 12 cycles | a fixed seven-stage pipeline and runs closed at four slots; the assertions on run age and on the entrance queue hold in all twelve bench runs | sign-off `bench` PASS |
+
+The block is one flat level, so sign-off's timing of it is its flat timing;
+no timing model of a lower level is involved.
 
 ## Status
 
