@@ -192,5 +192,7 @@ is listed with what covers it so far.
        measures it end to end.
      - minor
      - covered by assertions on the run age, the fixed pipeline and the
-       queue, which hold in every bench run
+       queue, which hold in every bench run. A copy of the qualifier that
+       closes runs one slot late fails the ``runs`` run on the run-age
+       assertion.
      - RTL assertions in the qualifier and staging
