@@ -43,9 +43,9 @@ PLACE_INPUTS = $(LAYOUT_SCRIPTS)/config.mk $(LAYOUT_SCRIPTS)/scan_stitch.tcl $(L
 CTS_INPUTS = $(LAYOUT_SCRIPTS)/config.mk $(LAYOUT_SCRIPTS)/padding.tcl $(LAYOUT_SCRIPTS)/post_cts.tcl
 ROUTE_INPUTS = $(LAYOUT_SCRIPTS)/config.mk $(LAYOUT_SCRIPTS)/global_route.tcl $(LAYOUT_SCRIPTS)/antennas.tcl \
   tools/hooks/post_route.tcl
-FINISH_INPUTS = $(LAYOUT_SCRIPTS)/config.mk
+FINISH_INPUTS = $(LAYOUT_SCRIPTS)/config.mk $(LAYOUT_SCRIPTS)/keepout.tcl
 
-.PHONY: floorplan place cts route finish check-floorplan layout-clean
+.PHONY: floorplan place cts route finish check-floorplan check-routed layout-clean
 
 floorplan: $(LAYOUT_DIR)/floorplan.def
 place: $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.png $(LAYOUT_DIR)/placed_timing.rpt
@@ -107,13 +107,13 @@ $(LAYOUT_DIR)/final_report.txt: $(LAYOUT_RESULTS)/6_final.odb scripts/layout_rep
 	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath scripts/layout_report.tcl) RUN_LOG_NAME_STEM=6_report \
 	  REPORT_ODB=6_final.odb REPORT_SDC=6_final.sdc REPORT_FILE=$(abspath $@)
 
-# Final netlist, and the GDS with pin shapes also on datatype 20
+# Final netlist, and the GDS with pin shapes also on datatype 20 and the fill from the DEF
 $(LAYOUT_DIR)/final.v: $(LAYOUT_RESULTS)/6_final.odb
 	cp $(LAYOUT_RESULTS)/6_final.v $@
 
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_RESULTS)/6_final.gds scripts/gds_pins.py
-	klayout -zz -r scripts/gds_pins.py -rd input=$< -rd output=$(abspath $@) \
-	  > $(LAYOUT_WORK)/gds_pins.log 2>&1
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_DIR)/final.def scripts/gds_finish.py
+	klayout -zz -r scripts/gds_finish.py -rd input=$< -rd def_file=$(abspath $(LAYOUT_DIR)/final.def) \
+	  -rd output=$(abspath $@) > $(LAYOUT_WORK)/gds_finish.log 2>&1
 
 $(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/final.def $(LAYOUT_SCRIPTS)/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $<) LAYOUT_IMAGE=$(abspath $@) LAYOUT_LEFS="$(LAYOUT_LEFS)" \
@@ -127,6 +127,12 @@ $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/placed.def $(LAYOUT_SCRIPTS)/picture.tcl
 # Floorplan and scan targets on the placed design
 check-floorplan: $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/floorplan.def
 	CHECK_DEF=$(abspath $(LAYOUT_DIR)/placed.def) CHECK_FLOORPLAN_DEF=$(abspath $(LAYOUT_DIR)/floorplan.def) \
+	  CHECK_CONFIG=$(abspath $(LAYOUT_SCRIPTS)/config.mk) CHECK_LEFS="$(LAYOUT_LEFS)" \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# The same checks on the routed layout, which adds its wires, vias and fill in the keep-out
+check-routed: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/floorplan.def
+	CHECK_DEF=$(abspath $(LAYOUT_DIR)/final.def) CHECK_FLOORPLAN_DEF=$(abspath $(LAYOUT_DIR)/floorplan.def) \
 	  CHECK_CONFIG=$(abspath $(LAYOUT_SCRIPTS)/config.mk) CHECK_LEFS="$(LAYOUT_LEFS)" \
 	  openroad -exit -no_splash scripts/check_floorplan.tcl
 
