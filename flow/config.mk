@@ -101,3 +101,4 @@ export ROUTED_MAX_TRANSITION = 1.0
 
 # Finish
 export USE_FILL = 1
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/keepout.tcl

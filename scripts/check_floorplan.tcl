@@ -1,4 +1,4 @@
-# Floorplan and scan targets on the placed design
+# Floorplan, scan and keep-out targets on the placed or routed design
 
 set misses 0
 proc miss {text} {
@@ -159,8 +159,17 @@ if {$placement_blocked} {
 } else {
   miss "keep-out has no placement blockage"
 }
+# The final DEF is written without the routing blockages, so on a routed
+# layout the shapes themselves are checked further down instead.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] != "NULL"} {
+    set routed 1
+    break
+  }
+}
 foreach layer [$tech getLayers] {
-  if {[$layer getType] ni {ROUTING CUT}} {
+  if {$routed || [$layer getType] ni {ROUTING CUT}} {
     continue
   }
   set blocked 0
@@ -191,6 +200,17 @@ if {$grid_inside} {
   miss "keep-out holds $grid_inside grid shapes"
 } else {
   pass "keep-out holds no grid shapes"
+}
+set fill_inside {}
+foreach fill [$block getFills] {
+  if {[overlaps [box_of [$fill getRect]] $keepout]} {
+    lappend fill_inside "[[$fill getTechLayer] getName] at [lrange [box_of [$fill getRect]] 0 1]"
+  }
+}
+if {[llength $fill_inside]} {
+  miss "keep-out holds [llength $fill_inside] fill shapes, such as [lindex $fill_inside 0]"
+} elseif {$routed} {
+  pass "keep-out holds no fill among [llength [$block getFills]] fill shapes"
 }
 
 # Pins by edge
@@ -532,21 +552,85 @@ if {$min_layer == "met1" && $max_layer == "met4"} {
 } else {
   miss "signals route on $min_layer to $max_layer, not met1 to met4"
 }
+# Signal wires and vias, read from the DEF's NETS. Each wire segment is
+# widened by half its layer's width, and a via counts at its point.
+set half_widths [dict create]
+foreach layer [$tech getLayers] {
+  dict set half_widths [$layer getName] [expr {[um [$layer getWidth]] / 2.0}]
+}
+set dbu_per_um [expr {double([$block getDefUnits])}]
 set signal_wires_high 0
+set routes_inside {}
 set def [open $::env(CHECK_DEF)]
 set in_nets 0
+set net_name ""
 while {[gets $def line] >= 0} {
   if {[regexp {^NETS } $line]} {
     set in_nets 1
+    continue
   } elseif {[regexp {^END NETS} $line]} {
     break
-  } elseif {$in_nets && [regexp {(ROUTED|NEW) met5 } $line]} {
+  } elseif {!$in_nets} {
+    continue
+  }
+  regexp {^\s*-\s+(\S+)} $line -> net_name
+  if {![regexp {(?:ROUTED|NEW)\s+(\S+)\s+(.*)$} $line -> layer_name rest]} {
+    continue
+  }
+  if {$layer_name == "met5"} {
     incr signal_wires_high
+  }
+  set half [expr {[dict exists $half_widths $layer_name] ? [dict get $half_widths $layer_name] : 0.0}]
+  set last {}
+  set tokens [regexp -all -inline {\([^)]*\)|\S+} $rest]
+  for {set index 0} {$index < [llength $tokens]} {incr index} {
+    set token [lindex $tokens $index]
+    if {$token in {RECT VIRTUAL}} {
+      set values [string trim [lindex $tokens [incr index]] "()"]
+      if {$token == "RECT" && [llength $last] == 2 && [llength $values] == 4} {
+        lassign $last x y
+        lassign $values dx0 dy0 dx1 dy1
+        set box [list [expr {$x + $dx0 / $dbu_per_um}] [expr {$y + $dy0 / $dbu_per_um}] \
+          [expr {$x + $dx1 / $dbu_per_um}] [expr {$y + $dy1 / $dbu_per_um}]]
+        if {[overlaps $box $keepout]} {
+          lappend routes_inside "$net_name patch on $layer_name"
+        }
+      } elseif {$token == "VIRTUAL" && [llength $values] >= 2} {
+        set last [list [expr {[lindex $values 0] / $dbu_per_um}] [expr {[lindex $values 1] / $dbu_per_um}]]
+      }
+    } elseif {[string index $token 0] == "("} {
+      set values [string trim $token "()"]
+      if {[llength $values] < 2} {
+        continue
+      }
+      lassign $values x y
+      lassign $last last_x last_y
+      set x [expr {$x == "*" ? $last_x : $x / $dbu_per_um}]
+      set y [expr {$y == "*" ? $last_y : $y / $dbu_per_um}]
+      if {[llength $last] == 2} {
+        set box [list [expr {min($x, $last_x) - $half}] [expr {min($y, $last_y) - $half}] \
+          [expr {max($x, $last_x) + $half}] [expr {max($y, $last_y) + $half}]]
+        if {[overlaps $box $keepout]} {
+          lappend routes_inside "$net_name wire on $layer_name at ($x $y)"
+        }
+      }
+      set last [list $x $y]
+    } elseif {[regexp {^[A-Za-z]} $token] && $token ni {MASK STYLE SHAPE TAPER TAPERRULE} && [llength $last] == 2} {
+      lassign $last x y
+      if {[overlaps [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]] $keepout]} {
+        lappend routes_inside "$net_name via $token at ($x $y)"
+      }
+    }
   }
 }
 close $def
 if {$signal_wires_high} {
   miss "$signal_wires_high signal wires on met5"
+}
+if {[llength $routes_inside]} {
+  miss "keep-out holds [llength $routes_inside] signal wires and vias, such as [lindex $routes_inside 0]"
+} elseif {$routed} {
+  pass "keep-out holds no signal wires or vias"
 }
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
