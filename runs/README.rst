@@ -68,3 +68,13 @@ cells (macros excluded). A dash means the stage did not produce the figure.
      - 0
      - 1,026,297
      - ``signoff-whole.rst``
+   * - signoff-fixes (main line, taken back)
+     - 66344da (files before it)
+     - GDS
+     - -0.351 (sign-off)
+     - -9.796 (sign-off)
+     - -0.007 (sign-off)
+     - 14,641
+     - 0
+     - 1,013,486
+     - ``signoff-fixes.rst``
