@@ -2,10 +2,12 @@ Whole sign-off on the routed layout
 ===================================
 
 The sign-off command was run whole, in both modes at all three corners, on
-two routed layouts: ``whole1`` on the first pass of ``layout-55`` and
+three routed layouts: ``whole1`` on the first pass of ``layout-55``,
 ``whole2`` on its final run (the layout of commit 5854909, rebuilt from an
-empty build folder). Each took about 25 minutes with six cores. The lines of
-``whole2`` are in ``excerpts/whole2.txt``.
+empty build folder) and ``whole4`` on the same layout with the keep-out
+cleared of fill and the fill streamed into the GDS (commit 66344da), with
+``--record``. Each took about 25 minutes with five or six cores. The lines
+of ``whole2`` and ``whole4`` are in ``excerpts/``.
 
 .. code-block:: text
 
@@ -26,7 +28,7 @@ empty build folder). Each took about 25 minutes with six cores. The lines of
      - ``whole2``
    * - Checks passed
      - 25
-     - 25
+     - 25 (``whole4``: 27, with drc and lvs)
    * - Setup WNS, func, ss (ns)
      - -0.106 (40 endpoints)
      - -0.043 (28 endpoints)
@@ -71,3 +73,20 @@ rtl, gatesim, crossings, clocks, routing, grid, antenna, power and ir passed.
 Two mutants that change only a pad's slot and a short wait after the pad,
 and two deep counter bits that need over 16 million vectors, survive, as
 ``tb/README.rst`` explains.
+
+Run ``whole4``
+--------------
+
+With the fill in the GDS and none in the keep-out, ``drc`` (the kit's deck,
+no marker) and ``lvs`` (11 of 11 items) pass. Everything else is as in
+``whole2``: 27 checks pass, and the setup miss and the missing port buffer
+on ``scan_in[15]`` stay open in ``signoff/pending``. The run wrote
+``runs/signoff.csv``, the figures that the ``record`` check holds later runs
+to.
+
+.. code-block:: text
+
+   OPEN  electrical   18 of 19 items passed, 395 s
+   OPEN  slack        47 of 48 items passed, 446 s
+   PASS  lvs          11 of 11 items passed, 866 s
+   SIGNOFF FAIL dufftown_scu (not signed off): 27 passed; failed: record; open: slack, electrical
