@@ -26,7 +26,7 @@ estimates).
 
 | Target | Required | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Capture clock | 108 MHz (9.259 ns) | setup WNS -0.043 ns on 28 endpoints, open | `whole2`, 5854909 |
+| Capture clock | 108 MHz (9.259 ns) | setup WNS -0.043 ns on 28 endpoints, open | `whole2` and `whole4`, 66344da |
 | Fabric clock | 50 MHz, asynchronous | met; crossings bounded, `crossings` PASS | `whole2`, 5854909 |
 | Scan shift | 25 MHz, 16 chains | setup +8.53 ns, hold +0.10 ns; 15 chains of 1,196 flops on `cap_clk`, one of 171 on `hclk`, shifted end to end | `whole2`; scan shift bench, 5854909 |
 | Hold | 40 ps uncertainty | +0.103 ns at ff | `whole2`, 5854909 |
@@ -39,9 +39,9 @@ estimates).
 | SRAMs | 14 | 14, `macros` PASS | `whole2` |
 | Throughput | one vector a cycle at up to a word a record | 1000 vectors per thousand offered at 115 bits a vector with 5% refresh stalls | bench `workload`, sign-off `bench` PASS |
 | Static IR drop | 3% per rail, 8 mW per SRAM | 1.26% (22.7 mV), fed only at the met5 strap ends on the west and east edges (estimate: SRAM power is the stated 8 mW) | `whole2`, 5854909 |
-| Keep-out | 350 um square, north-east | no cells, routing blockage on every layer, grid stopped at its edge | floorplan check, 5854909 |
+| Keep-out | 350 um square, north-east | no cells, wires, vias, fill or grid inside; routing blockage on every layer | routed floorplan check, 66344da |
 | Signal layers | met1 to met4, grid on met5 | no signal wire on met5 | `whole2` routing |
-| Router DRC | none | 0 violations, no open or short; kit DRC deck found no marker | `whole2` |
+| DRC and LVS | clean | router 0 violations, no open or short; the kit's DRC deck finds no marker; LVS 11 of 11 | `whole4`, 66344da |
 | Latency to staging | at most 12 cycles | a fixed seven-stage pipeline and runs closed at four slots; the assertions on run age and on the entrance queue hold in all twelve bench runs | sign-off `bench` PASS |
 
 The block is one flat level, so sign-off's timing of it is its flat timing;
@@ -49,22 +49,28 @@ no timing model of a lower level is involved.
 
 ## Status
 
-The design is not signed off. The last whole sign-off run (`whole2`, on the
-layout of commit 5854909) passed 25 checks and failed five, each listed in
-`signoff/pending` with its figure: setup at the slow corner (-0.043 ns), a
-missing port buffer on `scan_in[15]`, the metal fill missing from the GDS
-(in `drc` and `lvs`), and `record`, which needs a passing run. The RTL is
-frozen at ec1bdd1 (`runs/rtl-freeze.rst`).
+The design is not signed off. The last whole sign-off run (`whole4`, on the
+layout of commit 66344da, the same routed layout as `whole2` with the
+keep-out cleared of fill and the fill streamed into the GDS) passed 27
+checks, among them drc, lvs, routing, equiv, rtl, gatesim, clocks, power and
+ir. Two items are open and listed in `signoff/pending` with their figures:
+setup at the slow corner (-0.043 ns on 28 endpoints, the qualifier's compare
+with the last coded vector) and a missing port buffer on `scan_in[15]`. The
+RTL is frozen at ec1bdd1 (`runs/rtl-freeze.rst`).
 
 Closed: the specification and plan (`doc/`), the reference model, the RTL
 of every unit at full size, the self-checking testbench with twelve runs
 (`bench`, `coverage`, `mutants`, `gatesim` PASS), the constraints for both
 modes, synthesis and routed netlists proved equal to the RTL, the four-state
 reset check, the scan shift through every chain, placement, clock tree,
-routing and GDS at 55% starting utilization, and the floorplan check.
+routing and GDS at 55% starting utilization, the floorplan and target
+checks, and the whole sign-off run in both modes.
 
-Open: the five sign-off items above, the production ECO and the hand-off
-views, which come after the base revision is signed off.
+Open: the two sign-off items above, the production ECO and the hand-off
+views, which come after the base revision is signed off. Known weaknesses
+are listed in `doc/design_review.rst` (a burst of large records longer than
+the entrance queue overflows) and `tb/README.rst` (mutants that no port can
+show).
 
 ## Using the repository
 
