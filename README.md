@@ -56,7 +56,7 @@ checks, among them drc, lvs, routing, equiv, rtl, gatesim, clocks, power and
 ir. Two items are open and listed in `signoff/pending` with their figures:
 setup at the slow corner (-0.043 ns on 28 endpoints, the qualifier's compare
 with the last coded vector) and a missing port buffer on `scan_in[15]`. The
-RTL is frozen at ec1bdd1 (`runs/rtl-freeze.rst`).
+RTL is frozen at ec1bdd1 (run record `rtl-freeze`).
 
 Closed: the specification and plan (`doc/`), the reference model, the RTL
 of every unit at full size, the self-checking testbench with twelve runs
@@ -68,9 +68,9 @@ checks, and the whole sign-off run in both modes.
 
 Open: the two sign-off items above, the production ECO and the hand-off
 views, which come after the base revision is signed off. Known weaknesses
-are listed in `doc/design_review.rst` (a burst of large records longer than
-the entrance queue overflows) and `tb/README.rst` (mutants that no port can
-show).
+are listed in the design review table, under Weaknesses found later (a
+burst of large records longer than the entrance queue overflows), and in
+the testbench notes (mutants that no port can show).
 
 ## Using the repository
 
