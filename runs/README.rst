@@ -78,3 +78,13 @@ cells (macros excluded). A dash means the stage did not produce the figure.
      - 0
      - 1,013,486
      - ``signoff-fixes.rst``
+   * - try1 (setup margin 0.35 ns before routing)
+     - d256f9d (files with one setting changed)
+     - GDS
+     - -0.968 (flow)
+     - -1.869 (flow)
+     - +0.111 (flow)
+     - 
+     - 0
+     - 
+     - ``signoff-fixes.rst``

@@ -209,3 +209,15 @@ stays without a port buffer and setup stays at -0.043 ns at sign-off, both
 listed in ``signoff/pending``. A fix for either has to be judged at
 sign-off's extraction on the placement it produces, not on the flow's
 figures.
+
+A setup margin before routing
+-----------------------------
+
+One more try raised the setup margin of the repair after the clock tree
+from 0 to 0.35 ns, the measured gap to sign-off, leaving everything else as
+in the main line (run ``try1``, same commit). The router closed with no
+violation, but the flow's own setup came out at -0.968 ns (TNS -1.869 ns),
+hold at +0.111 ns, six flop-driven pins over 1.0 ns (worst 1.035 ns) and
+496 hold buffers. The repair's wider target grew the cell area and moved
+the congestion, so the routed result was worse on every count that
+matters. The margin stays at 0, and sign-off was not run on ``try1``.
