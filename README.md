@@ -84,10 +84,13 @@ synthesis, the equivalence check, the four-state reset check, placement,
 `signoff run --early` on the placed DEF, the floorplan check, the layout
 through routing to GDS, the routed netlist's equivalence with the RTL, the
 scan shift and sign-off's layout and slack checks on the routed layout, and
-ends with a line of passed and failed steps. `make signoff` rebuilds every
-result and runs the whole sign-off with the project's own checks. Single steps are `make model-test`, `make unit`,
-`make sim TEST=workload`, `make synth`, `make equiv`, `make xcheck`,
-`make place`, `make early` and `make check-floorplan`.
+ends with a line of passed and failed steps (14 steps, about 25 minutes on
+15 cores). `make signoff` rebuilds every result and runs the whole sign-off
+with the project's own checks. Single steps are `make model-test`,
+`make unit`, `make sim TEST=workload`, `make synth`, `make equiv`,
+`make xcheck`, `make place`, `make early`, `make check-floorplan`,
+`make finish`, `make equiv-routed`, `make scan-shift`, `make check-targets`
+and `make layout-signoff`.
 
 `build/` holds every result and is never committed. The tools that run each
 step, and their versions, are in `tools/README.rst`. The sign-off command
@@ -102,8 +105,8 @@ which includes the locked limits in `signoff/dufftown_scu.limits.toml`.
 | `model/` | reference model in Python with its tests |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | floorplan, macro, pin, grid, scan, clock and repair scripts |
-| `scripts/` | SRAM run-time views, floorplan check and layout reports |
-| `tests/` | unit testbenches and the four-state reset check |
+| `scripts/` | SRAM run-time views, floorplan and target checks, layout reports, GDS finishing, IR feed points |
+| `tests/` | unit testbenches, the four-state reset check and the scan shift bench |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
