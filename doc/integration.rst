@@ -97,7 +97,12 @@ grid must hold its own drop to the rest.
 Views
 -----
 
-The hand-off holds, for each revision, the GDS, the LEF abstract, Liberty
-timing views at the slow, typical and fast corners, the netlist, the SPEF and
-the SDC of each mode. Figures through the SRAMs rest on their typical-only
-model with the derates of the constraints, and are estimates.
+``make handoff`` writes the base revision's views to ``build/handoff/base``:
+the GDS, the LEF abstract, Liberty timing models at the slow (ss, 1.60 V,
+100 C) and fast (ff, 1.95 V, -40 C) corners, the routed netlist and DEF, the
+flow's SPEF and the SDC of each mode. Each timing model is written in a
+session of its own, from the final constraints without their input drivers,
+so that neither a driving cell nor another corner's delays are folded into
+its arcs. Figures through the SRAMs rest on their typical-only model with
+the derates of the constraints, and are estimates. The production revision's
+views follow its ECO.

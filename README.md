@@ -66,8 +66,9 @@ reset check, the scan shift through every chain, placement, clock tree,
 routing and GDS at 55% starting utilization, the floorplan and target
 checks, and the whole sign-off run in both modes.
 
-Open: the two sign-off items above, the production ECO and the hand-off
-views, which come after the base revision is signed off. Known weaknesses
+Open: the two sign-off items above, the production ECO and its views.
+`make handoff` writes the base revision's views (GDS, LEF, slow and fast
+Liberty, netlist, DEF, SPEF, SDC), which are not signed off either. Known weaknesses
 are listed in the design review table, under Weaknesses found later (a
 burst of large records longer than the entrance queue overflows), and in
 the testbench notes (mutants that no port can show).
