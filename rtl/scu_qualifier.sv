@@ -157,8 +157,10 @@ module scu_qualifier (
     end
   end
 
+  // Loaded on every taken vector, because a folded one equals the stored
+  // vector. The enable then skips the 160-bit compare.
   always_ff @(posedge clk) begin
-    if (code) begin
+    if (take) begin
       last_vector <= in_data;
     end
   end

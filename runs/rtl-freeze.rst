@@ -1,13 +1,28 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit ec1bdd1, with ``WINDOW_DEPTH`` 64. Routing,
-timing and coverage called for no RTL change after it: the routed layout
-closes with no router violation, sign-off's coverage check passes (lines and
-branches over 90%), the routed netlist is proved equal to this RTL, and the
-last setup miss at sign-off's extraction (-0.043 ns in run ``whole2``) lies
-with the flow's extraction, not with the logic depth. Later RTL changes need
-a reason from a report, a review or a failing test.
+The RTL is frozen at commit ec1bdd1, with ``WINDOW_DEPTH`` 64. Later RTL
+changes need a reason from a report, a review or a failing test.
+
+This record first said that the last setup miss at sign-off's extraction
+(-0.043 ns in run ``whole2``) lay with the flow's extraction and not with
+the logic. That was wrong. All 28 failing endpoints were the load enables of
+the qualifier's 160 ``last_vector`` registers, which waited for the 160-bit
+compare with the stored vector and then fanned out through ``inv_16`` and
+``clkinv_16`` stages driving up to 540 fF:
+
+.. code-block:: text
+
+   fail setup/func/ss_100C_1v60: -0.043149 ns (at least 0),
+     u_qualifier.last_vector[114]$_DFF_PP_/Q to u_qualifier.last_vector[108]$_DFF_PP_/DE;
+     28 of 40038 endpoints miss, by 0.6966 ns in all
+
+A vector that folds equals the stored one, so loading it changes nothing.
+The registers are therefore loaded on every taken vector, and the enable no
+longer waits for the compare. The next state is the same function (the
+synthesized netlist of the new RTL was proved equal to it, 69,147 cells
+against 69,277 before), and the bench and unit tests are unchanged. This is
+the only RTL change since the freeze.
 
 The outline is fixed in the flow's settings from the measured starting
 utilization of 55.1%:
