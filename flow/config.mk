@@ -62,6 +62,7 @@ export MIN_CLK_ROUTING_LAYER = met3
 # which cut global-route overflow by a third in trials.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_registers.tcl
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks

@@ -56,18 +56,18 @@ set dictionary_height [microns [$dictionary_master getHeight]]
 set staging_width [microns [$staging_master getWidth]]
 set staging_height [microns [$staging_master getHeight]]
 
-# Width beyond the tightest fit all goes into the channel between the
-# dictionary columns and the staging block, which carries the west block's
-# traffic north and south and overflowed first. The west strip keeps 25 um.
+# Width beyond the tightest fit is shared by the three gaps between the
+# columns. Each carries north-south traffic past side pins, and a 25 um gap
+# overflowed in global routing where the 89 um one did not.
 set tightest [expr {5 * $side + 2 * $dictionary_width + 2 * $staging_width}]
-set spare_x [expr {max(0.0, floor(($core_x1 - $core_x0 - $tightest - 5 * $site_width) / 2 / $site_width) * $site_width)}]
+set spare_x [expr {max(0.0, floor(($core_x1 - $core_x0 - $tightest - 5 * $site_width) / 3 / $site_width) * $site_width)}]
 
 # Columns, west to east
 set west_column [on_sites [expr {$core_x0 + $side}] $core_x0 $site_width]
-set east_column [on_sites [expr {$west_column + $dictionary_width + $side}] $core_x0 $site_width]
-set staging_west [on_sites [expr {$east_column + $dictionary_width + $side + 2 * $spare_x}] $core_x0 $site_width]
-set staging_east [on_sites [expr {$staging_west + $staging_width + $side}] $core_x0 $site_width]
-set north_row_east [on_sites [expr {$staging_west + $dictionary_width + $side}] $core_x0 $site_width]
+set east_column [on_sites [expr {$west_column + $dictionary_width + $side + $spare_x}] $core_x0 $site_width]
+set staging_west [on_sites [expr {$east_column + $dictionary_width + $side + $spare_x}] $core_x0 $site_width]
+set staging_east [on_sites [expr {$staging_west + $staging_width + $side + $spare_x}] $core_x0 $site_width]
+set north_row_east [on_sites [expr {$staging_west + $dictionary_width + $channel}] $core_x0 $site_width]
 
 # Dictionary rows, lanes 0 to 7 in two columns and lanes 8 and 9 in the north
 # row east of them. Height beyond the tightest fit goes into the three

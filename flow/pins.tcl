@@ -59,21 +59,41 @@ foreach box $dictionaries {
 set lower_staging_top [tcl::mathfunc::min {*}$slice_tops]
 set upper_staging_bottom [tcl::mathfunc::max {*}$slice_bottoms]
 
-# State input and capture clock on the west edge, centred on the middle band
-set west_from [expr {$die_y1 / 4}]
-set west_to [expr {3 * $die_y1 / 4}]
-set_io_pin_constraint -pin_names [ports {st_* cap_clk cap_rst_n}] -region left:$west_from-$west_to
+# State input on the west edge, at the mouths of the channels between the
+# west dictionary rows, so that no input runs along the 25 um strip beside
+# the column. Lanes 0 and 1 take the lowest channel, the valid, qualify and
+# trigger bits, both capture pins and lanes 2 to 5 the middle one, and
+# lanes 6 to 9 the highest.
+set west_boxes [lsort -real -index 1 [lmap box $dictionaries {
+  if {[lindex $box 0] < 2 * $margin} { set box } else { continue }
+}]]
+set mouths {}
+foreach lower [lrange $west_boxes 0 end-1] upper [lrange $west_boxes 1 end] {
+  lappend mouths [list [expr {[lindex $lower 3] + 5.0}] [expr {[lindex $upper 1] - 5.0}]]
+}
+proc st_bits {from to} {
+  set names {}
+  for {set bit $from} {$bit <= $to} {incr bit} {
+    lappend names "st_data\[$bit\]"
+  }
+  return $names
+}
+lassign [lindex $mouths 0] low_from low_to
+lassign [lindex $mouths 1] middle_from middle_to
+lassign [lindex $mouths 2] high_from high_to
+set_io_pin_constraint -pin_names [st_bits 0 31] -region left:$low_from-$low_to
+set_io_pin_constraint -pin_names [concat [ports {st_valid st_qualify st_trigger cap_clk cap_rst_n}] [st_bits 32 95]] \
+  -region left:$middle_from-$middle_to
+set_io_pin_constraint -pin_names [st_bits 96 159] -region left:$high_from-$high_to
+set west_from $low_from
+set west_to $high_to
 
 # Timestamp on the north edge, from the end of the west block to the keep-out
-set north_boxes [lsort -real -index 0 [lmap box $dictionaries {
-  if {[lindex $box 3] > $north_row_top - 1.0} { set box } else { continue }
-}]]
-set block_east [lindex $north_boxes 0 2]
-foreach box [lrange $north_boxes 1 end] {
-  if {[lindex $box 0] - $block_east > 2 * $margin} {
-    break
+set block_east 0.0
+foreach box $dictionaries {
+  if {[lindex $box 3] > $north_row_top - 1.0} {
+    set block_east [expr {max($block_east, [lindex $box 2])}]
   }
-  set block_east [lindex $box 2]
 }
 set north_from [expr {$block_east + $margin}]
 set north_to [expr {$keepout_x - $margin}]

@@ -237,3 +237,34 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set clock [expr {$chain < $capture_chains ? "cap_clk" : "hclk"}]
   utl::info FLW 932 "Scan chain $chain ($clock): [llength $members] flops."
 }
+
+# Port buffers on the chain heads
+# Port buffering ran before the chains existed, when the scan_in ports had no
+# loads, so each head that still hangs on its port gets a buffer here. It is
+# kept from repair, which would otherwise take it out again.
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+set core [$block getCoreArea]
+for {set chain 0} {$chain <= $capture_chains} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set port_net [$port getNet]
+  if {[chain_head $block $chain] != $port_net} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  set buffered [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $buffered
+
+  set pin [$port getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  utl::info FLW 933 "Scan chain $chain: port buffer [$buffer getName] added."
+}
+global_connect
