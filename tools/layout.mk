@@ -13,12 +13,14 @@ LAYOUT_RESULTS = $(LAYOUT_WORK)/results/sky130hd/dufftown_scu/base
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(abspath $(wildcard $(LAYOUT_VIEWS)/*.lef))
 
-# The clock tree's own options of laypnr: a slew aim at the sinks and a skew
-# bound, so that the tree does not spend skew on timing. The tree nets get no
-# non-default rule, because timing repair after the tree stopped on them. A
-# larger slew aim gave a shallower tree but broke the 150 ps that sign-off
-# allows at clock pins at the typical corner.
-LAYOUT_CTS_ARGS = -max_sink_slew 1.0 -max_skew 0.15 -apply_ndr none
+# The clock tree's own options of laypnr: a skew bound, so that the tree does
+# not spend skew on timing, and leaf clusters of up to 64 sinks within 200 um,
+# which took the tree from 14-18 to 12-16 levels and its latency from 4.4 to
+# 3.9 ns on one placement. The sink slew limit of 0.25 ns at ss keeps the
+# clock pins under the 150 ps that sign-off allows at the typical corner. The
+# tree nets get no non-default rule, because timing repair after the tree
+# stopped on them.
+LAYOUT_CTS_ARGS = -max_sink_slew 0.25 -max_skew 0.15 -apply_ndr none -sink_clustering_size 64 -sink_clustering_max_diameter 200
 
 # Each stage runs its do- target, so that make here alone decides what is out
 # of date. The -o options keep the flow from rebuilding the netlist it is given.
@@ -39,17 +41,18 @@ LAYOUT_VIEW_FILES = $(wildcard $(LAYOUT_VIEWS)/*.lef $(LAYOUT_VIEWS)/*.lib)
 SYNTH_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_VIEW_FILES) $(LAYOUT_SCRIPTS)/config.mk
 FLOORPLAN_INPUTS = $(LAYOUT_SCRIPTS)/config.mk $(LAYOUT_SCRIPTS)/floorplan.tcl $(LAYOUT_SCRIPTS)/scan_swap.tcl $(LAYOUT_SCRIPTS)/macros.tcl \
   $(LAYOUT_SCRIPTS)/tapcell.tcl $(LAYOUT_SCRIPTS)/pdn.tcl
-PLACE_INPUTS = $(LAYOUT_SCRIPTS)/config.mk $(LAYOUT_SCRIPTS)/scan_stitch.tcl $(LAYOUT_SCRIPTS)/pins.tcl $(LAYOUT_SCRIPTS)/repair.tcl $(LAYOUT_SCRIPTS)/padding.tcl
+PLACE_INPUTS = $(LAYOUT_SCRIPTS)/config.mk $(LAYOUT_SCRIPTS)/port_registers.tcl $(LAYOUT_SCRIPTS)/scan_stitch.tcl $(LAYOUT_SCRIPTS)/pins.tcl $(LAYOUT_SCRIPTS)/repair.tcl $(LAYOUT_SCRIPTS)/padding.tcl
 CTS_INPUTS = $(LAYOUT_SCRIPTS)/config.mk $(LAYOUT_SCRIPTS)/padding.tcl $(LAYOUT_SCRIPTS)/post_cts.tcl
 ROUTE_INPUTS = $(LAYOUT_SCRIPTS)/config.mk $(LAYOUT_SCRIPTS)/global_route.tcl $(LAYOUT_SCRIPTS)/antennas.tcl \
   tools/hooks/post_route.tcl
 FINISH_INPUTS = $(LAYOUT_SCRIPTS)/config.mk $(LAYOUT_SCRIPTS)/keepout.tcl
 
-.PHONY: floorplan place cts route finish check-floorplan check-routed layout-clean
+.PHONY: floorplan place cts grt route finish check-floorplan check-routed layout-clean
 
 floorplan: $(LAYOUT_DIR)/floorplan.def
 place: $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.png $(LAYOUT_DIR)/placed_timing.rpt
 cts: $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_DIR)/cts_report.txt
+grt: $(LAYOUT_RESULTS)/5_1_grt.odb
 route: $(LAYOUT_RESULTS)/5_route.odb
 finish: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/routed.png \
   $(LAYOUT_DIR)/final_report.txt
@@ -73,8 +76,13 @@ $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/2_floorplan.odb $(PLACE_INPUTS)
 $(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(CTS_INPUTS)
 	$(LAYOUT_FLOW) do-cts
 
-$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/4_cts.odb $(ROUTE_INPUTS)
-	$(LAYOUT_FLOW) do-route
+# Global route is a stage of its own, where layouts are judged before the
+# detailed route
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb $(ROUTE_INPUTS)
+	$(LAYOUT_FLOW) do-5_1_grt
+
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb $(ROUTE_INPUTS)
+	$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/5_route.odb $(FINISH_INPUTS)
 	$(LAYOUT_FLOW) do-finish
