@@ -146,28 +146,3 @@ check-routed: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/floorplan.def
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)
-
-# Hand-off views of the routed base revision. Each corner's timing model is
-# written in a session of its own, because with several corners loaded the
-# fast model gets the slow corner's clock-to-output and hides hold misses.
-HANDOFF_DIR ?= build/handoff/base
-
-.PHONY: handoff
-
-# The models come from a copy of the final constraints without the drivers,
-# which name the slow library and would be counted into every arc.
-handoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.def
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
-	ln -sf 6_final.odb $(LAYOUT_RESULTS)/6_abstract.odb
-	ln -sf 6_final.spef $(LAYOUT_RESULTS)/6_abstract.spef
-	grep -v '^set_driving_cell' $(LAYOUT_RESULTS)/6_final.sdc > $(LAYOUT_RESULTS)/6_abstract.sdc
-	$(LAYOUT_FLOW) CORNERS=slow ABSTRACT_SOURCE=6_abstract do-generate_abstract > $(LAYOUT_WORK)/abstract_slow.log 2>&1
-	$(LAYOUT_FLOW) CORNERS=fast ABSTRACT_SOURCE=6_abstract do-generate_abstract > $(LAYOUT_WORK)/abstract_fast.log 2>&1
-	cp $(LAYOUT_RESULTS)/dufftown_scu.lef $(LAYOUT_RESULTS)/dufftown_scu_slow.lib $(LAYOUT_RESULTS)/dufftown_scu_fast.lib $(HANDOFF_DIR)/
-	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/dufftown_scu.gds
-	cp $(LAYOUT_DIR)/final.v $(HANDOFF_DIR)/dufftown_scu.v
-	cp $(LAYOUT_DIR)/final.def $(HANDOFF_DIR)/dufftown_scu.def
-	cp $(LAYOUT_RESULTS)/6_final.spef $(HANDOFF_DIR)/dufftown_scu.spef
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
-	ls $(HANDOFF_DIR)
