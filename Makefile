@@ -18,7 +18,9 @@ all: ci
 
 -include tools/synth.mk
 -include tools/layout.mk
+-include tools/handoff.mk
 -include tools/sim.mk
+-include tools/eco.mk
 
 # reference model
 model-test:

@@ -5,7 +5,14 @@ Dufftown-SCU is one flat hard block with its own fourteen SRAMs. The chip
 instantiates it once, between the acquisition front-end on the west, the
 memory controller on the east, the timing memory on the north and the AHB-Lite
 fabric on the south. This page lists what the chip level must provide and
-what it gets. The behaviour at the ports is in the Dufftown-SCU interface.
+what it gets, for both revisions of the block. The behaviour at the ports is
+in the Dufftown-SCU interface.
+
+Two revisions are delivered. Engineering samples take the base revision, and
+the production stepping takes the production revision, which is an ECO on the
+routed base database under the chip's revised hold and slew rules. The two
+have the same pins, outline, macros, clock tree and power grid, so a chip
+floorplan made for one takes the other.
 
 Clocks and resets
 -----------------
@@ -22,19 +29,120 @@ Clocks and resets
      - 50 MHz in functional mode, 25 MHz in scan shift, asynchronous to
        ``cap_clk``.
    * - ``cap_rst_n``
-     - Asynchronous, active low, at least four ``cap_clk`` cycles with the
-       clock running. It is bounded by a maximum delay of one capture period
-       to the block's synchronizer.
+     - Asynchronous, active low, at least four ``cap_clk`` cycles (37 ns)
+       with the clock running. It is bounded by a maximum delay of one
+       capture period to the block's synchronizer.
    * - ``hresetn``
-     - Released in step with ``hclk`` (the usual AHB reset), at least four
-       ``hclk`` cycles long. Its release is timed inside the 10 ns budget.
+     - Asserted asynchronously and released in step with ``hclk`` (the usual
+       AHB reset), at least four ``hclk`` cycles (80 ns) long. Its release is
+       timed inside the 10 ns budget.
+
+The two resets are independent and their order is free. ``cap_rst_n`` passes
+a two-stage synchronizer and a third flop, so the capture domain enters reset
+at the third ``cap_clk`` edge after the pin falls and leaves it three edges
+after the pin rises. ``hresetn`` acts on the register file at once, and the
+first AHB transfer after its release is accepted. A control value written
+while the capture domain is still in reset is taken once it leaves, and
+software can watch ``STATUS.CAP_RESET`` for that. What each reset alone and
+both together do to a transfer between the clocks is in the interface,
+Resets. ``scan_mode`` and ``scan_en`` must be 0 throughout, reset included,
+because scan mode bypasses the reset synchronizer.
+
+Clock insertion delay and skew
+------------------------------
+
+The chip's clock tree must balance to the block's mean clock arrival, which
+is the insertion delay in the table below. The block's timing models measure
+every arc from its clock pins, so their clock-to-output times and input
+checks already contain that delay. For example, at the slow corner a
+``cap_clk`` edge reaches the block's registers 5.20 ns after it reaches the
+``cap_clk`` pin, on average, so the chip must deliver the pin 5.20 ns ahead
+of its own sinks that exchange data with the block. The block's delay need
+not scale like the chip's own tree from corner to corner, so the tree should
+be balanced at the slow corner and hold checked with the fast models.
+
+Arrivals are taken midway between the early and the late arrival of the
+active edge at every register clock pin, with 5% on-chip variation and the
+functional constraints. Skew is the spread between the earliest and the
+latest register of a group. The figures come from ``scripts/clock_report.tcl``
+on the previous base layout (final DEF with SHA-256 ``4a19df37f9bd…``) with
+the parasitics of its sign-off run ``whole4``. They agree with that run's own
+mean arrivals to the picosecond. They will be measured again on the new base
+layout and on the production layout, and ``make handoff`` writes the new
+figures beside each revision's views (``clock_CORNER.txt``).
+
+.. list-table:: Insertion delay and skew, previous base layout (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Min
+     - Mean
+     - Max
+     - Skew
+   * - ``cap_clk``
+     - ss_100C_1v60
+     - 17,941
+     - 5.029
+     - 5.204
+     - 5.605
+     - 0.576
+   * - ``cap_clk``
+     - tt_025C_1v80
+     - 17,941
+     - 2.811
+     - 2.907
+     - 3.124
+     - 0.314
+   * - ``cap_clk``
+     - ff_n40C_1v95
+     - 17,941
+     - 1.836
+     - 1.912
+     - 2.045
+     - 0.209
+   * - ``hclk``
+     - ss_100C_1v60
+     - 173
+     - 0.694
+     - 0.703
+     - 0.709
+     - 0.015
+   * - ``hclk``
+     - tt_025C_1v80
+     - 173
+     - 0.398
+     - 0.408
+     - 0.412
+     - 0.013
+   * - ``hclk``
+     - ff_n40C_1v95
+     - 173
+     - 0.274
+     - 0.282
+     - 0.285
+     - 0.011
+
+Inside the capture domain, each lane's window (1,088 registers behind one
+clock gate, ``g_lane[N].u_lane.u_window``) has a small skew of its own, up to
+0.118 ns at the slow corner (lane 5), while the ten windows' means lie between
+5.047 and 5.445 ns. Each SRAM clock pin is compared with the registers that
+drive its address. At the slow corner the pins arrive between 0.192 ns before
+and 0.247 ns after the mean of their address registers, and at the fast
+corner between 0.101 ns before and 0.058 ns after. The clock report lists every window and SRAM port. These
+figures concern the block's own timing only, and the chip sees none of them.
 
 Port budgets
 ------------
 
 Budgets count from the mean arrival of the port's clock at the block's
-registers, so the chip's clock tree must deliver the block's clock pins with
-the insertion delay that the block's timing model states.
+registers (the table above), not from the clock pin. An input delay of
+4.2 ns on ``st_*`` thus means that the data arrives 4.2 ns after
+``cap_clk`` reaches the block's registers, which at the slow corner is
+9.40 ns after the edge at the ``cap_clk`` pin. The registers next to the
+ports sit within 0.40 ns of the mean at the slow corner, 0.22 ns at the
+typical and 0.11 ns at the fast corner (sign-off's port skew).
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +181,10 @@ the insertion delay that the block's timing model states.
 Every minimum delay is 0. Inputs are driven as by ``sky130_fd_sc_hd__buf_4``
 and outputs load 20 fF. Every input and output is registered next to its pin
 apart from ``mc_ready``, which also enables the link's output register, and
-the AHB address phase, which is decoded ahead of the read-data register.
+the AHB address phase, which is decoded ahead of the read-data register. The
+mode constraints pick the reference register with the procedures in
+``/opt/signoff/sdc.tcl`` of the sign-off installation, so a tool that reads
+them must have it in place.
 
 Scan
 ----
@@ -83,26 +194,185 @@ and opens the clock gates. ``scan_en`` shifts. The sixteen chains run from
 ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 14 on ``cap_clk`` and chain 15
 on ``hclk``. In functional use both control pins must be tied or driven to 0.
 
-Physical
+Pins
+----
+
+The outline is 2,528.16 x 1,947.52 um. Signal pins sit on the die edge, on
+met3 on the west and east edges (0.8 x 0.3 um shapes) and on met2 on the
+north and south edges (0.14 x 0.485 um). The supplies ``vccd1`` and ``vssd1``
+are the met5 straps described below. The spans below are read from the DEF of
+the previous base layout. The pin placement is frozen for the ECO, so both
+revisions of one base layout have the same pins, but the new base layout's
+DEF is the reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+     - Span (um)
+   * - west
+     - met3
+     - 165
+     - ``cap_clk`` (y = 1,034.62), ``cap_rst_n``, ``st_valid``,
+       ``st_qualify``, ``st_trigger``, ``st_data[159:0]``
+     - y = 487.2 to 1,460.3
+   * - north
+     - met2
+     - 48
+     - ``ts_value[47:0]``
+     - x = 1,551.3 to 1,722.9
+   * - east
+     - met3
+     - 130
+     - ``mc_valid``, ``mc_data[127:0]``, ``mc_ready``
+     - y = 489.3 to 593.3
+   * - south
+     - met2
+     - 122
+     - ``hclk`` (x = 2,446.05), ``hresetn``, the 86 ``ahb_*`` pins and the
+       34 ``scan_*`` pins
+     - x = 1,040.8 to 2,503.1
+
+Power
+-----
+
+The block's signals use met1 to met4, and met5 carries its grid, which the
+chip's grid connects to. The met5 straps run east to west, 1.6 um wide at a
+27.2 um pitch, ``vssd1`` centred at y = 19.04 + 27.2 k um and ``vccd1`` at
+y = 32.64 + 27.2 k um. They end at the core edges, x = 5.52 and
+x = 2,522.64 um, and those ends are the feed points: 129 on each rail, 71 on
+the west edge and 58 on the east edge. The 13 northernmost straps of each
+rail stop at the keep-out (x = 2,177.52 um) and are fed from the west alone.
+``signoff/power_sources.toml`` lists every feed point and is generated from
+the routed DEF, so a change of the grid shows up in it.
+
+The static drops of the chip's grid and of the block's grid add. The block
+was signed off against the locked limit of 3% per rail, with ideal supplies
+at its feed points, 8 mW for each SRAM (an estimate) and the power of the
+testbench's workload run (406.8 mW at the typical corner). The last sign-off (run ``whole4``, previous base layout)
+measured 1.21% on ``vccd1`` (21.7 mV) and 1.26% on ``vssd1`` (22.7 mV). The
+block's share of the chip's limit is that measured drop, so with a chip limit
+of 3% per rail the chip's grid must hold its own drop to the feed points
+under 1.74% (31.3 mV) on ``vssd1`` and 1.79% on ``vccd1``. Note that the
+block's locked limit is the whole 3%, so its own sign-off would pass a later
+layout that takes more of the chip's budget. The share must be read again
+from each revision's sign-off (``signoff.txt`` in its hand-off folder).
+
+Keep-out
 --------
 
-The block's pins are on met2 and met3 at its edges, its signals use met1 to
-met4, and its supply straps are on met5, where the chip's grid connects to
-them. The 350 um square at the north-east corner is the chip's process and
-temperature monitor site: the block puts no cell, wire or grid there, and the
-chip's own routing may use it. The static drop inside the block stays under
-the block's share of the 3% budget (the plan gives the figure), so the chip's
-grid must hold its own drop to the rest.
+The 350 um square at the north-east corner (x = 2,178.16 to 2,528.16 um,
+y = 1,597.52 to 1,947.52 um) is the chip's process and temperature monitor
+site. The block puts no cell, wire, fill or grid there. The LEF abstract
+leaves the square out of its obstructions on every layer, so the chip's
+router may use it, but the macro's outline still covers it, so a placer that
+checks outlines reports the monitor as an overlap with the block.
+
+SRAM timing
+-----------
+
+The SRAMs have a typical timing view only. The constraints derate their arcs
+by 0.90 early and 1.10 late, and at the slow corner the late side also gets
+the cells' slowdown from typical to slow, 1.95, for 2.145 in all. Every
+figure through an SRAM, in sign-off and inside the block, is therefore an
+estimate. No port arc of the timing models passes through an SRAM, because
+every port is registered, but the block's internal margins do.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Base
+     - Production
+   * - Use
+     - engineering samples
+     - production stepping
+   * - Hold uncertainty
+     - 40 ps
+     - 60 ps
+   * - Max transition
+     - 1.5 ns
+     - 1.0 ns
+   * - Cells
+     - the routed base
+     - the base with the ECO's added and resized cells (at most 4% of
+       instances, no flop added)
+   * - Pins, outline, macros, clock tree, grid
+     - as routed
+     - unchanged
+   * - Constraints
+     - ``constraints/``
+     - ``build/eco/constraints``, the base's with ``eco/constraints.patch``
+   * - Sign-off configuration
+     - ``signoff/dufftown_scu.toml``
+     - ``signoff/dufftown_scu_eco.toml``
+   * - Views
+     - ``build/handoff/base``
+     - ``build/handoff/production``
+
+The timing models leave the hold uncertainty to the chip's own constraints,
+so the production models differ from the base's in their pins' transition
+limit (1.0 ns) and wherever the ECO buffered or resized cells on port paths.
+The production clock figures should match the base's, since the tree is
+frozen, but they are measured again on the production layout's own
+extraction. The count of cells that the ECO changed is in the production sign-off's
+frozen check, which the hand-off's ``signoff.txt`` lists.
 
 Views
 -----
 
-``make handoff`` writes the base revision's views to ``build/handoff/base``:
-the GDS, the LEF abstract, Liberty timing models at the slow (ss, 1.60 V,
-100 C) and fast (ff, 1.95 V, -40 C) corners, the routed netlist and DEF, the
-flow's SPEF and the SDC of each mode. Each timing model is written in a
-session of its own, from the final constraints without their input drivers,
-so that neither a driving cell nor another corner's delays are folded into
-its arcs. Figures through the SRAMs rest on their typical-only model with
-the derates of the constraints, and are estimates. The production revision's
-views follow its ECO.
+``make handoff`` writes each revision's views, from the routed layout and its
+sign-off run, to ``build/handoff/base`` and ``build/handoff/production``
+(``make handoff-base`` and ``make handoff-production`` for one). The layout,
+database, constraints and sign-off run of each revision are make variables
+(``HANDOFF_BASE_LAYOUT``, ``HANDOFF_BASE_SIGNOFF`` and so on, in
+``tools/handoff.mk``). A hand-off stops if its sign-off run did not judge the
+DEF that it hands off, or if a corner's parasitics are missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``dufftown_scu.gds``
+     - layout with the SRAMs merged, pin shapes also on datatype 20
+   * - ``dufftown_scu.lef``
+     - abstract: pins, and obstructions on every layer apart from the keep-out
+   * - ``dufftown_scu_ss_100C_1v60.lib``, ``_tt_025C_1v80.lib``,
+       ``_ff_n40C_1v95.lib``
+     - timing models of the functional mode, library named after the corner
+   * - ``dufftown_scu.v``
+     - routed netlist, without tap, fill and antenna diode cells
+   * - ``dufftown_scu.def``
+     - routed layout
+   * - ``dufftown_scu_CORNER.spef``
+     - sign-off's extraction at each corner (max, nominal and min RC)
+   * - ``func.sdc``, ``shift.sdc``
+     - constraints of each mode
+   * - ``signoff.txt``, ``signoff_report.json``
+     - sign-off verdict, each check's state, and the slack, clock, IR-drop
+       and frozen items
+   * - ``clock_CORNER.txt``
+     - insertion delay and skew, as in the table above
+
+Each timing model is written in a session of its own, with that corner's
+Liberty, its SPEF and the functional constraints without their input
+drivers, so that neither a driving cell nor another corner's delays are
+folded into its arcs. The SRAM derate follows the corner, as in sign-off.
+The models cover the functional mode. Scan shift at 25 MHz keeps the
+half-period budgets of the table above, which the block's sign-off checks in
+its shift mode.
+
+``make clock-report`` runs the clock report alone on any layout, one session
+and one text file a corner, for example
+``make clock-report CLOCK_LAYOUT=build/eco/layout
+CLOCK_PARASITICS=build/signoff/NAME/parasitics
+CLOCK_SDC=build/eco/constraints/func.sdc CLOCK_OUT=build/clock_report``.
+It stops with an error when a corner's SPEF is missing or a clock reaches no
+register.
