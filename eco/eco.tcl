@@ -1,0 +1,534 @@
+# Production ECO on the routed base database: hold and transition repair
+
+# Each step reads the database that the step before it wrote, so that a
+# change reruns from the step that it touches:
+#   repair  timing repair on sign-off's parasitics, legalization, wire removal
+#           and incremental global routing (round 1); in round 2 only the
+#           nets that sign-off's timer still finds over the limit once routed
+#   route   detailed routing of the touched nets and antenna repair
+#   finish  fillers, metal fill, the keep-out and the final views
+set step $::env(ECO_STEP)
+set results $::env(ECO_RESULTS)
+set_thread_count $::env(ECO_THREADS)
+
+proc note {text} {
+  puts "ECO: $text"
+  set log [open $::env(ECO_RESULTS)/eco_figures.log a]
+  puts $log $text
+  close $log
+}
+
+# Timing views: three corners, the SRAMs with their typical view at each
+proc load_timing {database} {
+  define_corners {*}$::env(ECO_CORNERS)
+  foreach corner $::env(ECO_CORNERS) {
+    foreach lib [concat $::env(ECO_LIB_$corner) $::env(ECO_SRAM_LIBS)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $database
+
+  # scan_en stays free as in the base flow, so that shift paths get hold repair
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_SDC)
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
+
+  # Routing layers, layer adjustments and padding as the base flow has them
+  set_routing_layers -signal $::env(ECO_SIGNAL_LAYERS) -clock $::env(ECO_CLOCK_LAYERS)
+  source $::env(ECO_GLOBAL_ROUTE_SETTINGS)
+}
+
+proc read_signoff_parasitics {} {
+  foreach corner $::env(ECO_CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+  }
+}
+
+proc timing_summary {title} {
+  note "$title"
+  foreach corner $::env(ECO_CORNERS) {
+    foreach side {max min} {
+      set slack ""
+      foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1] {
+        set path_slack [get_property $path slack]
+        if {$slack eq "" || $path_slack < $slack} {
+          set slack $path_slack
+        }
+      }
+      if {$slack ne ""} {
+        set slack [format %.3f $slack]
+      }
+      note [format "  %-14s %-5s worst slack %s ns" $corner [expr {$side eq "max" ? "setup" : "hold"}] $slack]
+    }
+  }
+  set worst 0.0
+  set over 0
+  foreach pin [get_pins -hierarchical *] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew eq "INF"} {
+      continue
+    }
+    if {$slew > $::env(ECO_MAX_TRANSITION)} {
+      incr over
+    }
+    set worst [expr {max($worst, $slew)}]
+  }
+  note [format "  worst transition %.3f ns, %d pins over %.1f ns" $worst $over $::env(ECO_MAX_TRANSITION)]
+}
+
+# The state of every instance and net, kept to find what the ECO changed
+proc snapshot {block} {
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [$master isBlock]} {
+      continue
+    }
+    dict set state inst [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    dict set state net [$net getName] [lsort [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]]
+  }
+  return $state
+}
+
+proc write_snapshot {state file} {
+  set out [open $file w]
+  puts $out $state
+  close $out
+}
+
+# The drive variants of each cell function, as {drive master} pairs
+proc cell_variants {} {
+  set variants [dict create]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {[regexp {__(probe|lpflow)} $name] || ![regexp {^(.*)_([0-9]+)$} $name -> family drive]} {
+        continue
+      }
+      if {[get_lib_cells -quiet */$name] eq ""} {
+        continue
+      }
+      dict lappend variants $family [list $drive $master]
+    }
+  }
+  return $variants
+}
+
+# One net over the transition limit in sign-off's timer. A driver that may
+# change gets a variant of four times its drive (or the strongest there is),
+# which keeps the net's route. A frozen driver, a port or a driver at its
+# strongest gets a buffer half way to the loads instead.
+proc fix_transition {block variants name slew} {
+  # The timer prints names plainly, and the database keeps their brackets
+  # escaped where they are not a bus index
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net eq "NULL" && [regexp {^(.*)(\[[0-9]+\])$} $name -> stem index]} {
+    set net [$block findNet "[string map {[ \\[ ] \\]} $stem]$index"]
+  }
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    note "  left $name ([format %.3f $slew] ns): no signal net of that name may change"
+    return
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  set places [lmap iterm $loads { lrange [$iterm getAvgXY] 1 2 }]
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend places [lrange [$bterm getFirstPinLocation] 1 2]
+    }
+  }
+  if {![llength $places]} {
+    return
+  }
+
+  if {$driver ne "" && ![[$driver getInst] isDoNotTouch]} {
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[regexp {^(.*)_([0-9]+)$} [$master getName] -> family drive] && [dict exists $variants $family]} {
+      set choice ""
+      foreach variant [lsort -integer -index 0 [dict get $variants $family]] {
+        lassign $variant strength stronger
+        if {$strength > $drive} {
+          set choice $stronger
+          if {$strength >= 4 * $drive} {
+            break
+          }
+        }
+      }
+      if {$choice ne ""} {
+        $inst swapMaster $choice
+        note [format "  sized %s %s to %s for %s (%.3f ns)" [$inst getName] [$master getName] [$choice getName] $name $slew]
+        return
+      }
+    }
+  }
+
+  if {$driver ne ""} {
+    lassign [$driver getAvgXY] found driver_x driver_y
+  } else {
+    lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found driver_x driver_y
+  }
+  set x 0.0
+  set y 0.0
+  foreach place $places {
+    lassign $place load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+  }
+  set x [expr {int(($driver_x + $x / [llength $places]) / 2.0)}]
+  set y [expr {int(($driver_y + $y / [llength $places]) / 2.0)}]
+  # A frozen register keeps its cell and place, but the buffer may take over
+  # its pin's net, so dont_touch is lifted for this edit only
+  set frozen {}
+  foreach iterm [concat $driver $loads] {
+    if {$iterm ne "" && [[$iterm getInst] isDoNotTouch]} {
+      [$iterm getInst] setDoNotTouch 0
+      lappend frozen [$iterm getInst]
+    }
+  }
+  insert_buffer -net $name -buffer_cell $::env(ECO_SLEW_BUFFER) \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_slew
+  foreach inst $frozen {
+    $inst setDoNotTouch 1
+  }
+  note [format "  buffered %s half way to its loads (%.3f ns)" $name $slew]
+}
+
+# Frozen: every register, and the clock tree's nets and cells
+proc freeze {block} {
+  set_dont_touch [all_registers -cells]
+  set tree_cells 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] setDoNotTouch 1
+        incr tree_cells
+      }
+    }
+  }
+  note "Frozen: [llength [all_registers -cells]] registers and macros, $tree_cells clock tree drivers"
+}
+
+if {$step eq "repair"} {
+  set round $::env(ECO_ROUND)
+  if {$round == 1} {
+    file delete $results/eco_figures.log
+  }
+  note "Round $round"
+  load_timing $::env(ECO_INPUT)
+  set block [ord::get_db_block]
+  if {$round == 1} {
+    read_signoff_parasitics
+    timing_summary "Base, production constraints, sign-off parasitics"
+  }
+  freeze $block
+
+  set start [snapshot $block]
+  write_snapshot $start $results/round_${round}_start.tcl
+
+  # Every placed cell is locked while the repairs run, so that no edit pushes
+  # a neighbour aside. Only new and resized cells are legalized afterwards.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+
+  # Fillers and metal fill go, and come back once routing is done
+  remove_fillers
+  foreach fill [$block getFills] {
+    odb::dbFill_destroy $fill
+  }
+
+  global_route -start_incremental
+
+  # Transition, on sign-off's own list
+  set variants [cell_variants]
+  set listed 0
+  set in [open $::env(ECO_SLEW_NETS)]
+  foreach line [split [read $in] "\n"] {
+    if {[llength $line] == 2} {
+      fix_transition $block $variants {*}$line
+      incr listed
+    }
+  }
+  close $in
+  note "Transition: $listed nets over the aim in sign-off's timer"
+
+  if {$round == 1} {
+    # What this timer still finds over the limit
+    repair_design -slew_margin 0
+
+    # Port buffers
+    # A scan input stitched after port buffering can meet its first flop
+    # directly, which sign-off's port check does not allow.
+    set buffered_ports {}
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set bare 0
+      foreach iterm [$net getITerms] {
+        if {![regexp {__(buf|inv|clkbuf|clkinv|dlygate|dlymetal|clkdlybuf|diode)} [[[$iterm getInst] getMaster] getName]]} {
+          set bare 1
+        }
+      }
+      if {$bare} {
+        lassign [$bterm getFirstPinLocation] found x y
+        insert_buffer -net [$net getName] -buffer_cell $::env(ECO_PORT_BUFFER) \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_port
+        lappend buffered_ports [$bterm getName]
+      }
+    }
+    note "Port buffers added: [llength $buffered_ports] ($buffered_ports)"
+
+    # Setup at the slow corner, by sizing and buffering only, so that the
+    # logic stays as the base has it
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal \
+      {*}$::env(ECO_SETUP_ARGS)
+
+    # Hold at the typical and fast corners
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_ARGS)
+
+    timing_summary "After repair, before legalization (sign-off parasitics, estimates on new nets)"
+  }
+  write_db $results/round_${round}_repair.odb
+
+  # Legalize only new and resized cells
+  set added {}
+  set resized {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP} || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {![dict exists $start inst $name]} {
+      lappend added $name
+    } elseif {[lindex [dict get $start inst $name] 0] ne [[$inst getMaster] getName]} {
+      lappend resized $name
+      if {![$inst isDoNotTouch]} {
+        $inst setPlacementStatus PLACED
+      }
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # The base's tie cells stand without the padding that new cells keep from
+  # them, so the check runs without it
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  check_placement
+  global_connect
+
+  # What changed in this round
+  set now [snapshot $block]
+  set moved {}
+  set removed {}
+  dict for {name state} [dict get $start inst] {
+    if {![dict exists $now inst $name]} {
+      lappend removed $name
+    } elseif {[lindex $state 0] eq [lindex [dict get $now inst $name] 0] &&
+              [lrange $state 1 end] ne [lrange [dict get $now inst $name] 1 end]} {
+      lappend moved $name
+    }
+  }
+  set touched [dict create]
+  foreach name [concat $added $resized $moved] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  dict for {name pins} [dict get $now net] {
+    if {![dict exists $start net $name] || [dict get $start net $name] ne $pins} {
+      dict set touched $name 1
+    }
+  }
+  note "Round $round: [llength $added] cells added, [llength $resized] resized, [llength $moved] moved,\
+    [llength $removed] removed"
+  note "  moved: [lsort $moved]"
+
+  # Wires of the touched nets are removed, and the router takes them again
+  set rerouted 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  note "Round $round: $rerouted nets whose pins changed or moved lose their wires"
+  set out [open $results/round_${round}_nets.txt w]
+  puts $out [join [lsort [dict keys $touched]] "\n"]
+  close $out
+
+  global_route -end_incremental
+  write_db $::env(ECO_OUTPUT)
+}
+
+# Nets and places named in the router's violation report
+proc router_violations {report} {
+  set nets [dict create]
+  set boxes {}
+  if {![file exists $report]} {
+    return [list {} {}]
+  }
+  set in [open $report]
+  foreach line [split [read $in] "\n"] {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach source [regexp -all -inline {net:\S+} $line] {
+        dict set nets [string range $source 4 end] 1
+      }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list $x0 $y0 $x1 $y1]
+    }
+  }
+  close $in
+  return [list [dict keys $nets] $boxes]
+}
+
+# Signal nets with a pin near any of the boxes (microns), clock nets aside
+proc nets_near {block boxes margin} {
+  set nets [dict create]
+  set grow [ord::microns_to_dbu $margin]
+  set areas [lmap box $boxes {
+    lmap value $box side {-1 -1 1 1} { expr {[ord::microns_to_dbu $value] + $side * $grow} }
+  }]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [$master isBlock]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    foreach area $areas {
+      lassign $area x0 y0 x1 y1
+      if {[$cell xMax] < $x0 || [$cell xMin] > $x1 || [$cell yMax] < $y0 || [$cell yMin] > $y1} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          dict set nets [$net getName] 1
+        }
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+# Detailed routing until the router leaves no violation. Where it stops with
+# a few shorts left in a crowded spot, a plain second call mostly ends on the
+# same shorts, so the nets in them and every net with a pin nearby lose their
+# wires first, in a wider window each round.
+proc route_clean {block results label} {
+  set report $results/3_route_drc.rpt
+  for {set round 1} {$round <= 4} {incr round} {
+    file delete $report
+    detailed_route -output_drc $report {*}$::env(ECO_ROUTE_ARGS)
+    lassign [router_violations $report] nets boxes
+    note "$label, routing round $round: [llength $boxes] router violations on [llength $nets] nets"
+    if {![llength $boxes] || $round == 4} {
+      break
+    }
+    set ripped 0
+    foreach name [lsort -unique [concat $nets [nets_near $block $boxes [expr {5.0 * $round}]]]] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr ripped
+      }
+    }
+    note "  wires removed from $ripped nets within [expr {5 * $round}] um of them"
+  }
+  return [llength $boxes]
+}
+
+if {$step eq "route"} {
+  load_timing $::env(ECO_INPUT)
+  set block [ord::get_db_block]
+  set label "Round $::env(ECO_ROUND)"
+
+  set left [route_clean $block $results $label]
+  set violations [check_antennas]
+  note "$label: antenna violations after detailed routing: $violations"
+
+  # Rerouted long nets can break the antenna rules again
+  set round 0
+  while {$violations > 0 && $round < 3} {
+    incr round
+    repair_antennas -ratio_margin 30
+    set left [route_clean $block $results "$label, antenna repair $round"]
+    set violations [check_antennas]
+    note "$label: antenna violations after repair $round: $violations"
+  }
+  note "$label: router violations left: $left"
+  write_db $::env(ECO_OUTPUT)
+  write_def [file rootname $::env(ECO_OUTPUT)].def
+}
+
+if {$step eq "finish"} {
+  load_timing $::env(ECO_INPUT)
+  set block [ord::get_db_block]
+
+  # Fillers go into every gap, beside the base's tie cells as in the base
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  filler_placement $::env(ECO_FILL_CELLS)
+  check_placement
+  density_fill -rules $::env(ECO_FILL_RULES)
+  source $::env(ECO_KEEPOUT_SCRIPT)
+  global_connect
+  write_db $results/6_final.odb
+  write_def $results/final_with_obstructions.def
+
+  # Routing obstructions leave the DEF that the GDS is streamed from
+  foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+  }
+  write_def $results/6_final.def
+  write_verilog $results/6_final.v -remove_cells $::env(ECO_PHYSICAL_CELLS)
+  write_sdc -no_timestamp $results/6_final.sdc
+
+  # Parasitics with the flow's own rules, as the base hands them off
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+  write_spef $results/6_final.spef
+  read_spef $results/6_final.spef
+  timing_summary "Final, flow extraction (one rule set at every corner)"
+}

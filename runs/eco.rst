@@ -1,0 +1,309 @@
+Production ECO on the development base
+======================================
+
+.. note::
+
+   Every figure here comes from the development base, the previous routed
+   base layout (before the qualifier's ``last_vector`` load enable changed in
+   the RTL). None of them is a figure of the final base. The ECO must be run
+   and signed off again on the final base.
+
+The production stepping takes the routed base database to 60 ps of hold
+uncertainty and a 1.0 ns transition limit. ``make eco`` patches copies of
+the constraints (``eco/constraints.patch``), takes sign-off's own parasitics
+of the base, and runs ``eco/eco.tcl`` on the routed database in steps:
+repair, incremental routing of the touched nets, two more rounds for the
+nets that sign-off's timer still finds over the limit once routed, and the
+finishing steps of the base flow (fillers, fill, keep-out, GDS). Registers,
+macros, pins and the clock tree are frozen, and every unchanged cell is
+locked while the repairs run.
+
+Results
+-------
+
+Slack and transition before and after, from sign-off's ``slack`` and
+``electrical`` checks with the production configuration
+(``signoff/dufftown_scu_eco.toml``) on the base layout and on the ECO
+layout. Slacks are in ns. Shift mode gives the same hold figures as
+functional mode at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base, production rules
+     - After the ECO
+   * - Setup WNS, func, ss_100C_1v60
+     - -0.043 (28 endpoints)
+     - +0.206
+   * - Setup WNS, func, tt_025C_1v80
+     - +2.192
+     - +2.189
+   * - Setup WNS, func, ff_n40C_1v95
+     - +2.908
+     - +2.906
+   * - Setup WNS, shift, ss / tt / ff
+     - +8.530 / +13.325 / +15.246
+     - +8.516 / +13.318 / +15.241
+   * - Hold WNS, func and shift, ss_100C_1v60
+     - +0.427
+     - +0.420
+   * - Hold WNS, func and shift, tt_025C_1v80
+     - +0.148
+     - +0.155
+   * - Hold WNS, func and shift, ff_n40C_1v95
+     - +0.083
+     - +0.087
+   * - Worst transition, ss_100C_1v60
+     - 1.481 ns, 36 pins over 1.0 ns
+     - 0.954 ns, none over
+   * - Worst transition, tt_025C_1v80
+     - 0.916 ns
+     - 0.639 ns
+   * - Port buffers
+     - ``scan_in[15]`` meets its first flop directly
+     - every input port has a buffer
+
+The ECO layout's sign-off lines:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 251 s
+   PASS  slack        48 of 48 items passed, 252 s
+   figures: period_ns=9.259 setup_slack_ns=0.2056 hold_slack_ns=0.087102
+   PASS  frozen       6 of 6 items passed, 82 s
+
+The run was ``make eco ECO_BASE_DIR=build/base_ref``, then
+``signoff-eco-slack``, ``eco-checks`` and ``equiv-eco`` with the same base,
+and the figures before the ECO came from ``signoff-eco-base-slack``.
+
+What the ECO changed, from ``make eco-checks`` on the two DEFs and from the
+ECO's own log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit
+   * - Standard cells added, resized, moved
+     - 76 added (6 of them antenna diodes from the router's own cure), 59 resized,
+       0 moved: 135 cells, 0.16%
+     - 4% of 84,933
+   * - Flops and clock gates added, removed, resized or moved
+     - 0
+     - 0
+   * - Hold buffers (base and ECO together)
+     - 865 cells, 5,421 um2 of 1,027,711 um2, 0.53% (none added by the ECO)
+     - under 2% of cell area
+   * - Macros and grid shapes changed
+     - 0
+     - 0
+   * - Nets rerouted
+     - 244 whose pins changed or moved (207, 31 and 6 in the three rounds);
+       2,148 with other wiring changed, as sign-off's frozen check counts
+       them, because the router also moves neighbouring wires
+     -
+   * - Sign-off's ``frozen`` check (ports, clock tree, logic, pins, pin
+       order, outline)
+     - 6 of 6 pass; it counts 70 cells added, 59 resized, 48 moved
+     -
+   * - Router violations, antenna violations left
+     - 0, 0
+     - 0
+   * - Equivalence with the RTL (``make equiv-eco``)
+     - equivalent, 15 s
+     -
+
+Run times on 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - Sign-off parasitics of the base (``--only parasitics``)
+     - 5.5 min
+   * - Sign-off's slew list on the base
+     - 0.5 min
+   * - Round 1 repair
+     - 10 s
+   * - Round 1 detailed routing
+     - 3.6 min
+   * - Rounds 2 and 3, each with its extraction and slew list
+     - 1.2 min each (1 min of it the extraction)
+   * - Fillers, fill, views and GDS
+     - 0.7 min
+   * - ``make signoff-eco-slack``
+     - 4.2 min
+   * - ``make eco`` in all, after the parasitics
+     - 7.3 min
+   * - ``make equiv-eco``, ``make eco-checks``
+     - 15 s, 10 s
+
+The ECO's own figures, from ``eco_figures.log``:
+
+.. code-block:: text
+
+   Round 1
+   Base, production constraints, sign-off parasitics
+     ss_100C_1v60   setup worst slack -0.046 ns
+     ss_100C_1v60   hold  worst slack 0.428 ns
+     tt_025C_1v80   setup worst slack 2.086 ns
+     tt_025C_1v80   hold  worst slack 0.148 ns
+     ff_n40C_1v95   setup worst slack 2.623 ns
+     ff_n40C_1v95   hold  worst slack 0.083 ns
+     worst transition 1.159 ns, 25 pins over 1.0 ns
+     sized max_cap27342 sky130_fd_sc_hd__buf_6 to sky130_fd_sc_hd__buf_16 for net23081 (1.481 ns)
+     sized load_slew31897 sky130_fd_sc_hd__buf_12 to sky130_fd_sc_hd__buf_16 for net26853 (1.384 ns)
+     buffered net24997 half way to its loads (1.159 ns)
+   Transition: 53 nets over the aim in sign-off's timer
+   Port buffers added: 2 ({scan_in[15]} scan_mode)
+   After repair, before legalization (sign-off parasitics, estimates on new nets)
+     ss_100C_1v60   setup worst slack 0.090 ns
+     ss_100C_1v60   hold  worst slack 0.428 ns
+     tt_025C_1v80   setup worst slack 2.086 ns
+     tt_025C_1v80   hold  worst slack 0.148 ns
+     ff_n40C_1v95   setup worst slack 2.623 ns
+     ff_n40C_1v95   hold  worst slack 0.083 ns
+     worst transition 0.984 ns, 0 pins over 1.0 ns
+   Round 1: 66 cells added, 47 resized, 0 moved, 0 removed
+   Round 1: 207 nets whose pins changed or moved lose their wires
+   Round 1, routing round 1: 0 router violations on 0 nets
+   Round 1: antenna violations after detailed routing: 0
+   Round 1: router violations left: 0
+   Round 2
+   Transition: 14 nets over the aim in sign-off's timer
+   Round 2: 4 cells added, 10 resized, 0 moved, 0 removed
+   Round 2: 31 nets whose pins changed or moved lose their wires
+   Round 2, routing round 1: 0 router violations on 0 nets
+   Round 2: antenna violations after detailed routing: 0
+   Round 2: router violations left: 0
+   Round 3
+   Transition: 3 nets over the aim in sign-off's timer
+   Round 3: 0 cells added, 3 resized, 0 moved, 0 removed
+   Round 3: 6 nets whose pins changed or moved lose their wires
+   Round 3, routing round 1: 0 router violations on 0 nets
+   Round 3: antenna violations after detailed routing: 0
+   Round 3: router violations left: 0
+   Final, flow extraction (one rule set at every corner)
+     ss_100C_1v60   setup worst slack 0.223 ns
+     ss_100C_1v60   hold  worst slack 0.369 ns
+     tt_025C_1v80   setup worst slack 2.017 ns
+     tt_025C_1v80   hold  worst slack 0.129 ns
+     ff_n40C_1v95   setup worst slack 2.499 ns
+     ff_n40C_1v95   hold  worst slack 0.066 ns
+     worst transition 0.989 ns, 0 pins over 1.0 ns
+
+Sign-off's timer and the router's
+---------------------------------
+
+On the same SPEF, the router's timer reads a few long nets far faster than
+sign-off's timer. The worst one is ``net23081``, from ``max_cap27342``
+(``buf_6``) to ``antbuf31470``. Its pins are 270 um apart, but its route
+goes round the north SRAM row in about 2 mm of wire and many vias. Sign-off
+reads 1.481 ns at ``antbuf31470/A`` and the router's timer 0.487 ns. A repair
+driven only by the router's own timer would leave such nets over the limit.
+The ECO therefore lists the nets over 0.95 ns in sign-off's timer
+(``eco/slew_nets.tcl``, on sign-off's database and SPEF for the base, and on
+the routed ECO layout extracted with sign-off's slow-corner rules and via
+resistances for later rounds). On the routed base that list matched
+sign-off's own report pin for pin (3.126 ns at ``rebuffer2442/A`` in both).
+
+First attempts
+--------------
+
+The first complete ECO let the router's ``repair_design`` fix slew with a 5%
+margin and put a buffer half way along each listed net. Sign-off then failed
+it:
+
+.. code-block:: text
+
+   fail slew/func/ss_100C_1v60: 22 pins over; worst rebuffer2442/A 3.126 ns (at most 1), load_slew32981/X 2.954 ns (at most 1)
+   fail capacitance/func/ss_100C_1v60: 3 pins over; worst load_slew32981/X 390 fF (at most 198.7), load_slew32973/X 437.9 fF (at most 353.4)
+   fail output_setup/func/ss_100C_1v60: -1.0131 ns (at least 0), u_qualifier.in_timestamp[14]$_DFF_P_/Q to scan_out[7]; 2 of 177 endpoints miss, by 1.255 ns in all
+
+The new buffers had been placed on the straight line between driver and
+loads, in the channels beside the SRAMs, and their new nets were routed
+round the macros (``net27857`` has 2,044 um of wire for pins 272 um apart).
+A weak buffer at the near end then drives the whole detour. We changed three
+things. A listed net whose driver may change now gets a driver of four times
+the drive, which keeps its route, and only a frozen driver, a port or a
+driver already at its strongest gets a buffer half way. ``repair_design``
+runs with no margin, so it touches only what the router's timer itself finds
+over the limit. Every unchanged cell is locked while the repairs run,
+because the repairs had pushed neighbours aside (a window flop among them)
+when a resized cell grew. Since new routes can still detour, up to two more
+rounds take the nets that sign-off's timer finds over the limit on the
+routed result.
+
+The second attempt, with two rounds and a ``buf_4`` half way, passed every
+slack check and left 8 pins over at the slow corner, all on one detoured net
+whose far half the round-2 buffer could not drive:
+
+.. code-block:: text
+
+   fail slew/func/ss_100C_1v60: 8 pins over; worst ANTENNA_102/DIODE 1.75 ns (at most 1), load_slew31898/A 1.75 ns (at most 1)
+   PASS  slack        48 of 48 items passed, 271 s
+
+The final run adds the third round and puts a ``buf_8`` half way.
+
+The detailed router also stopped twice with 11 to 27 shorts in crowded spots
+that no ECO cell touched (near 1015, 1003 um and 25, 1482 um), and a plain
+second call ended on the same shorts. The route step now removes the wires of
+the nets in the violations and of every net with a pin within 5 um of them
+(10 um in the next round) and routes again. On the saved route of the first
+attempt that cleared all 11 shorts in one call of 173 s.
+
+Checks of the ECO
+-----------------
+
+``make eco-checks`` runs three scripts on the base and ECO DEFs. Each was
+seen to fail on a broken copy of the base DEF:
+
+.. code-block:: text
+
+   # a flop added and 4,000 cells shifted by one site
+   MISS  changed cells: 4001, 4.71% of the base (at most 4.0%)
+   MISS  flops and clock gates: 18124 in the base, 1 added, 0 removed, 0 resized or moved
+   ECO CHANGE CHECK FAILED
+   # one SRAM moved by 10 um and one grid via removed
+   MISS  macro g_lane\[0\].u_lane.u_dictionary.u_sram.u_macro: (..., 30820, 65600, 'N') in the base, (..., 40820, 65600, 'N') after the ECO
+   MISS  special net vccd1: 61845 shapes in the base, 61844 after the ECO (1 lost, 0 new)
+   ECO FROZEN CHECK FAILED
+   # 2,500 repeaters turned into delay cells
+   MISS  hold buffers after the ECO: 3365, 30442 um2 of 1035507 um2 of cells, 2.94% (under 2.0%)
+   ECO HOLD SHARE CHECK FAILED
+
+A hold buffer is a cell named ``hold*``, as both the base flow and the ECO's
+hold repair name them, or a delay cell off the clock tree. The second kind
+adds the port buffers that hold repair resized to delay cells, so the base's
+share reads 0.53% here against 0.42% for ``hold*`` alone.
+
+Failed or unchecked
+-------------------
+
+- Sign-off counts 48 cells as moved where ``eco_changes.py`` counts none.
+  The script counts a resized cell only once, as resized, and most upsized
+  drivers were shifted by legalization. Counted apart, the change is 177
+  cells (0.21%), still far under 4%.
+- Hold repair ran in round 1 and found nothing to pad: no end missed the
+  production hold at 60 ps, so the ECO added no hold buffer. It runs only in
+  round 1. Rounds 2 and 3 size drivers and add a
+  few buffers without a hold repair of their own; sign-off's hold figures
+  above are the check.
+- Slack and transition in the ECO come from one session with all three
+  corners, so the SRAMs' slow-corner derate of 1.95 applies at every corner
+  there. Sign-off times each corner alone.
+- The ECO's timing of new nets before routing rests on the router's
+  estimates. The figures after routing in ``eco_figures.log`` use the
+  platform's extraction rules and differ from sign-off's.
+- Only ``--only slack,electrical`` and ``--only frozen`` ran on the ECO
+  layout. The whole sign-off of the production configuration (DRC, LVS,
+  antennas, routing, IR drop, equivalence and the rest) has not run.
+- The base's setup miss (the qualifier's compare into the ``last_vector``
+  load enables) was mended by resizing alone, to +0.206 ns at sign-off. The
+  final base removes that path from the RTL, so this figure says little
+  about it.
+- Paths through the SRAMs rest on their typical-only timing view and are
+  estimates.
