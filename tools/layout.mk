@@ -16,8 +16,9 @@ LAYOUT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 # The clock tree's own options of laypnr: a skew bound, so that the tree does
 # not spend skew on timing, and leaf clusters of up to 64 sinks within 200 um,
 # which took the tree from 14-18 to 12-16 levels and its latency from 4.4 to
-# 3.9 ns on one placement. The sink slew limit of 0.25 ns at ss keeps the
-# clock pins under the 150 ps that sign-off allows at the typical corner. The
+# 3.9 ns on one placement. The sink slew limit of 0.25 ns at ss keeps most
+# clock pins under the 150 ps that sign-off allows at the typical corner, and
+# flow/clock_leaves.tcl upsizes the small leaves that miss it once routed. The
 # tree nets get no non-default rule, because timing repair after the tree
 # stopped on them.
 LAYOUT_CTS_ARGS = -max_sink_slew 0.25 -max_skew 0.15 -apply_ndr none -sink_clustering_size 64 -sink_clustering_max_diameter 200
@@ -44,7 +45,7 @@ FLOORPLAN_INPUTS = $(LAYOUT_SCRIPTS)/config.mk $(LAYOUT_SCRIPTS)/floorplan.tcl $
 PLACE_INPUTS = $(LAYOUT_SCRIPTS)/config.mk $(LAYOUT_SCRIPTS)/port_registers.tcl $(LAYOUT_SCRIPTS)/scan_stitch.tcl $(LAYOUT_SCRIPTS)/pins.tcl $(LAYOUT_SCRIPTS)/repair.tcl $(LAYOUT_SCRIPTS)/padding.tcl
 CTS_INPUTS = $(LAYOUT_SCRIPTS)/config.mk $(LAYOUT_SCRIPTS)/padding.tcl $(LAYOUT_SCRIPTS)/post_cts.tcl
 ROUTE_INPUTS = $(LAYOUT_SCRIPTS)/config.mk $(LAYOUT_SCRIPTS)/global_route.tcl $(LAYOUT_SCRIPTS)/antennas.tcl \
-  tools/hooks/post_route.tcl
+  $(LAYOUT_SCRIPTS)/clock_leaves.tcl tools/hooks/post_route.tcl
 FINISH_INPUTS = $(LAYOUT_SCRIPTS)/config.mk $(LAYOUT_SCRIPTS)/keepout.tcl
 
 .PHONY: floorplan place cts grt route finish check-floorplan check-routed layout-clean
@@ -108,11 +109,11 @@ $(LAYOUT_DIR)/placed_timing.rpt: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_SCRIPTS)
 
 # Clock tree, transition and hold buffers, after the tree and on the final layout
 $(LAYOUT_DIR)/cts_report.txt: $(LAYOUT_RESULTS)/4_cts.odb scripts/layout_report.tcl
-	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath scripts/layout_report.tcl) RUN_LOG_NAME_STEM=4_report \
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath scripts/layout_report.tcl) RUN_LOG_NAME_STEM=4_project_report \
 	  REPORT_ODB=4_cts.odb REPORT_SDC=4_cts.sdc REPORT_FILE=$(abspath $@)
 
 $(LAYOUT_DIR)/final_report.txt: $(LAYOUT_RESULTS)/6_final.odb scripts/layout_report.tcl
-	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath scripts/layout_report.tcl) RUN_LOG_NAME_STEM=6_report \
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath scripts/layout_report.tcl) RUN_LOG_NAME_STEM=6_project_report \
 	  REPORT_ODB=6_final.odb REPORT_SDC=6_final.sdc REPORT_FILE=$(abspath $@)
 
 # Final netlist, and the GDS with pin shapes also on datatype 20 and the fill from the DEF

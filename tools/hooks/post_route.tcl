@@ -10,3 +10,6 @@ repair_routed_timing \
   -setup_margin 0.05 \
   -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+# Small clock leaves that the routed wires slowed down
+source $::env(CLOCK_LEAVES_TCL)
