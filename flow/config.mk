@@ -99,6 +99,8 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # gets its own
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export ROUTED_MAX_TRANSITION = 1.0
+export CLOCK_LEAVES_TCL = $(FLOW_DIR)/clock_leaves.tcl
+export CLOCK_LEAF_LOAD_FF = 25
 
 # Finish
 export USE_FILL = 1

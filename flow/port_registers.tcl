@@ -59,6 +59,6 @@ foreach key [dict keys $groups] {
   foreach member $members {
     $group addInst [lindex $member 0]
   }
-  utl::info FLW 941 [format "%s: %d registers in %.1f x %.1f um at (%.1f, %.1f)." $name [llength $members] \
+  utl::info FLW 944 [format "%s: %d registers in %.1f x %.1f um at (%.1f, %.1f)." $name [llength $members] \
     [ord::dbu_to_microns $width] [ord::dbu_to_microns $height] [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0]]
 }

@@ -267,4 +267,29 @@ for {set chain 0} {$chain <= $capture_chains} {incr chain} {
   $buffer setDoNotTouch 1
   utl::info FLW 933 "Scan chain $chain: port buffer [$buffer getName] added."
 }
+
+# Port buffers on the chain tails
+# A tail that had no port buffer now drives its port straight from the flop.
+for {set chain 0} {$chain <= $capture_chains} {incr chain} {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set port_net [$port getNet]
+  set driver [net_driver $port_net]
+  if {$driver != "NULL" && [is_repeater [$driver getInst]]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  set buffered [odb::dbNet_create $block "scan_out_buffered_$chain"]
+  $port disconnect
+  $port connect $buffered
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $buffered
+
+  set pin [$port getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  utl::info FLW 934 "Scan chain $chain: port buffer [$buffer getName] added."
+}
 global_connect
