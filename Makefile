@@ -74,16 +74,22 @@ early: build/layout/placed.def
 ci:
 	bash .ci/run
 
-# Every result from a clean checkout: layout to GDS, the whole sign-off, and
-# the project's own checks of what sign-off does not measure
+# Every result from a clean checkout: the base revision to GDS with its whole
+# sign-off, then the production ECO on the base's routed database with its
+# own, and the project's own checks of what sign-off does not measure
 signoff-power-sources: build/layout/final.def
 	$(PYTHON) scripts/power_sources.py build/layout/final.def signoff/power_sources.toml
 	git diff --exit-code signoff/power_sources.toml
 
 signoff: finish
-	$(MAKE) signoff-power-sources
-	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/$(TOP); status=$$?; \
-	  $(MAKE) xcheck scan-shift check-floorplan check-targets || status=1; exit $$status
+	status=0; \
+	$(MAKE) signoff-power-sources || status=1; \
+	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/$(TOP) || status=1; \
+	$(MAKE) xcheck scan-shift check-floorplan check-routed check-targets || status=1; \
+	$(MAKE) eco || status=1; \
+	signoff run signoff/$(TOP)_eco.toml -j $(JOBS) --out build/signoff/$(TOP)_eco || status=1; \
+	$(MAKE) eco-checks equiv-eco || status=1; \
+	exit $$status
 
 clean:
-	rm -rf build/sim build/synth build/layout build/equiv build/signoff
+	rm -rf build/sim build/synth build/layout build/equiv build/equiv_routed build/eco build/equiv_eco build/handoff build/signoff
