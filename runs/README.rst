@@ -88,3 +88,83 @@ cells (macros excluded). A dash means the stage did not produce the figure.
      - 0
      - 
      - ``signoff-fixes.rst``
+   * - t0 (new qualifier, earlier scripts)
+     - 596313d
+     - global route
+     - -0.110 (after repair)
+     - 
+     - +0.082
+     - 14,902
+     - 
+     - 
+     - ``closure.rst``
+   * - t1 to t3 (state pins at the channel mouths, gaps, regions, tree clusters)
+     - a77dad2 and 9bfef7c
+     - global route
+     - +0.394 (t3, after repair)
+     - 
+     - -0.002 (t3)
+     - 12,478 to 10,932
+     - 
+     - 
+     - ``closure.rst``
+   * - run1
+     - 9bfef7c
+     - GDS, sign-off slack
+     - +0.244 (sign-off)
+     - 0
+     - +0.049 (sign-off)
+     - 10,932
+     - 0
+     - 
+     - ``closure.rst``
+   * - run2 (scan port buffers, kit's extraction rules)
+     - files after 3093b87
+     - GDS, sign-off slack
+     - -0.033 (sign-off, scan output)
+     - -0.033
+     - +0.078 (sign-off)
+     - 11,501
+     - 0
+     - 
+     - ``closure.rst``
+   * - t5 (run2 with the platform's rules)
+     - files after 3093b87
+     - GDS, sign-off slack
+     - +0.008 (sign-off)
+     - 0
+     - +0.078 (sign-off)
+     - 11,501
+     - 0
+     - 
+     - ``closure.rst``
+   * - run3, run4 (write registers, chain loops, slew 0.2 ns; taken back)
+     - files after 3093b87
+     - detailed route (run3), GDS (run4)
+     - -0.045 (run4, flow)
+     - -0.084 (run4, flow)
+     - +0.109 (run4, flow)
+     - 12,867 and 11,314
+     - 278 left by the first pass (run3)
+     - 
+     - ``closure.rst``
+   * - run5 (small clock leaves upsized ahead of the routed repair; taken back)
+     - files after 3093b87
+     - GDS, sign-off slack
+     - -0.035 (sign-off, scan output)
+     - -0.035
+     - 
+     - 11,501
+     - 0
+     - 
+     - ``closure.rst``
+   * - run6, base-final (whole sign-off, SIGNOFF PASS)
+     - 3a42c6e
+     - GDS, whole sign-off
+     - +0.008 (sign-off)
+     - 0
+     - +0.078 (sign-off)
+     - 11,501
+     - 0
+     - 1,022,073
+     - ``closure.rst``, ``excerpts/base-final.txt``

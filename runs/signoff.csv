@@ -1,16 +1,16 @@
 name,figure,value
 dufftown_scu,bench_cycles,6855
 dufftown_scu,bench_vectors_per_kcycle,1000
-dufftown_scu,cell_area_um2,1.0263e+06
+dufftown_scu,cell_area_um2,1.02207e+06
 dufftown_scu,core_area_um2,4.87476e+06
 dufftown_scu,die_area_um2,4.92364e+06
 dufftown_scu,excepted_endpoints,21628
 dufftown_scu,exceptions,16
-dufftown_scu,hold_slack_ns,0.102911
+dufftown_scu,hold_slack_ns,0.077627
 dufftown_scu,max_delays_ns,29.259
 dufftown_scu,period_ns,9.259
-dufftown_scu,power_mw,406.848
-dufftown_scu,setup_slack_ns,-0.043149
-dufftown_scu,synth_cells,69277
+dufftown_scu,power_mw,405.517
+dufftown_scu,setup_slack_ns,0.00807
+dufftown_scu,synth_cells,69147
 dufftown_scu,timed_endpoints,101874
-dufftown_scu,wire_length_um,4.78968e+06
+dufftown_scu,wire_length_um,4.97021e+06
