@@ -196,3 +196,43 @@ is listed with what covers it so far.
        closes runs one slot late fails the ``runs`` run on the run-age
        assertion.
      - RTL assertions in the qualifier and staging
+
+Changes from closure
+--------------------
+
+These changed the design after the RTL freeze, each for a failing or
+weak figure of a routed layout. The record ``closure`` in ``runs/`` has the
+reports behind them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Id
+     - Case
+     - Change
+     - Covered by
+   * - C1
+     - The qualifier's 160 ``last_vector`` load enables waited for the
+       160-bit compare and missed setup at sign-off (-0.043 ns).
+     - The registers load on every taken vector, because a folded vector
+       equals the stored one.
+     - synthesized netlist proved equal to the new RTL; bench, coverage and
+       mutants unchanged
+   * - C2
+     - State inputs ran along the 25 um strip beside the west SRAM column to
+       registers up to 1.5 mm away.
+     - Pins in three groups at the mouths of the west channels, with their
+       registers held in regions beside them.
+     - floorplan check (pin sides); sign-off port skew
+   * - C3
+     - No scan port had a buffer of its own, because port buffering runs
+       before the chains are stitched.
+     - The stitching step buffers every chain head and tail.
+     - sign-off ``port_buffers``
+   * - C4
+     - Small clock leaves gave up to 160 ps at clock pins at tt once routed.
+     - Leaves of size 1 or 2 with over 25 fF of routed load are upsized after
+       the routed repair.
+     - sign-off ``clocks``
+

@@ -55,8 +55,8 @@ The chip's clock tree must balance to the block's mean clock arrival, which
 is the insertion delay in the table below. The block's timing models measure
 every arc from its clock pins, so their clock-to-output times and input
 checks already contain that delay. For example, at the slow corner a
-``cap_clk`` edge reaches the block's registers 5.20 ns after it reaches the
-``cap_clk`` pin, on average, so the chip must deliver the pin 5.20 ns ahead
+``cap_clk`` edge reaches the block's registers 4.74 ns after it reaches the
+``cap_clk`` pin, on average, so the chip must deliver the pin 4.74 ns ahead
 of its own sinks that exchange data with the block. The block's delay need
 not scale like the chip's own tree from corner to corner, so the tree should
 be balanced at the slow corner and hold checked with the fast models.
@@ -65,13 +65,14 @@ Arrivals are taken midway between the early and the late arrival of the
 active edge at every register clock pin, with 5% on-chip variation and the
 functional constraints. Skew is the spread between the earliest and the
 latest register of a group. The figures come from ``scripts/clock_report.tcl``
-on the previous base layout (final DEF with SHA-256 ``4a19df37f9bd…``) with
-the parasitics of its sign-off run ``whole4``. They agree with that run's own
-mean arrivals to the picosecond. They will be measured again on the new base
-layout and on the production layout, and ``make handoff`` writes the new
-figures beside each revision's views (``clock_CORNER.txt``).
+(``make clock-report``) on the signed-off base layout of commit 3a42c6e
+(final DEF with SHA-256 ``7ccba38b0636…``) with the parasitics of its whole
+sign-off run ``base-final``, whose own mean arrivals they match. The
+production revision keeps the clock tree, so its figures differ only by the
+wires that its ECO rerouted nearby; ``make handoff`` writes each revision's
+figures beside its views (``clock_CORNER.txt``).
 
-.. list-table:: Insertion delay and skew, previous base layout (ns)
+.. list-table:: Insertion delay and skew, base revision (ns)
    :header-rows: 1
 
    * - Clock
@@ -84,53 +85,53 @@ figures beside each revision's views (``clock_CORNER.txt``).
    * - ``cap_clk``
      - ss_100C_1v60
      - 17,941
-     - 5.029
-     - 5.204
-     - 5.605
-     - 0.576
+     - 4.331
+     - 4.740
+     - 5.073
+     - 0.743
    * - ``cap_clk``
      - tt_025C_1v80
      - 17,941
-     - 2.811
-     - 2.907
-     - 3.124
-     - 0.314
+     - 2.370
+     - 2.635
+     - 2.839
+     - 0.469
    * - ``cap_clk``
      - ff_n40C_1v95
      - 17,941
-     - 1.836
-     - 1.912
-     - 2.045
-     - 0.209
+     - 1.528
+     - 1.706
+     - 1.829
+     - 0.301
    * - ``hclk``
      - ss_100C_1v60
      - 173
-     - 0.694
-     - 0.703
-     - 0.709
-     - 0.015
+     - 0.707
+     - 0.710
+     - 0.715
+     - 0.008
    * - ``hclk``
      - tt_025C_1v80
      - 173
-     - 0.398
-     - 0.408
-     - 0.412
-     - 0.013
+     - 0.401
+     - 0.403
+     - 0.407
+     - 0.005
    * - ``hclk``
      - ff_n40C_1v95
      - 173
+     - 0.272
      - 0.274
-     - 0.282
-     - 0.285
-     - 0.011
+     - 0.276
+     - 0.004
 
 Inside the capture domain, each lane's window (1,088 registers behind one
 clock gate, ``g_lane[N].u_lane.u_window``) has a small skew of its own, up to
-0.118 ns at the slow corner (lane 5), while the ten windows' means lie between
-5.047 and 5.445 ns. Each SRAM clock pin is compared with the registers that
-drive its address. At the slow corner the pins arrive between 0.192 ns before
-and 0.247 ns after the mean of their address registers, and at the fast
-corner between 0.101 ns before and 0.058 ns after. The clock report lists every window and SRAM port. These
+0.185 ns at the slow corner (lane 4), while the ten windows' means lie between
+4.537 and 4.854 ns. Each SRAM clock pin is compared with the registers that
+drive its address. At the slow corner the pins arrive between 0.552 ns before
+(lane 1's write port) and 0.237 ns after the mean of their address
+registers. The clock report lists every window and SRAM port. These
 figures concern the block's own timing only, and the chip sees none of them.
 
 Port budgets
@@ -200,10 +201,9 @@ Pins
 The outline is 2,528.16 x 1,947.52 um. Signal pins sit on the die edge, on
 met3 on the west and east edges (0.8 x 0.3 um shapes) and on met2 on the
 north and south edges (0.14 x 0.485 um). The supplies ``vccd1`` and ``vssd1``
-are the met5 straps described below. The spans below are read from the DEF of
-the previous base layout. The pin placement is frozen for the ECO, so both
-revisions of one base layout have the same pins, but the new base layout's
-DEF is the reference.
+are the met5 straps described below. The spans below are read from the final
+DEF of the signed-off base layout (commit 3a42c6e). The pin placement is
+frozen for the ECO, so the production revision has the same pins.
 
 .. list-table::
    :header-rows: 1
@@ -216,14 +216,16 @@ DEF is the reference.
    * - west
      - met3
      - 165
-     - ``cap_clk`` (y = 1,034.62), ``cap_rst_n``, ``st_valid``,
-       ``st_qualify``, ``st_trigger``, ``st_data[159:0]``
-     - y = 487.2 to 1,460.3
+     - ``st_data[31:0]``; ``cap_clk`` (y = 944.18), ``cap_rst_n``,
+       ``st_valid``, ``st_qualify``, ``st_trigger`` and ``st_data[95:32]``;
+       ``st_data[159:96]``
+     - three groups at the mouths of the channels between the west SRAM
+       rows: y = 468.2 to 529.4, 937.4 to 998.6 and 1,406.6 to 1,474.6
    * - north
      - met2
      - 48
      - ``ts_value[47:0]``
-     - x = 1,551.3 to 1,722.9
+     - x = 2,128.2 to 2,149.8
    * - east
      - met3
      - 130
@@ -232,9 +234,9 @@ DEF is the reference.
    * - south
      - met2
      - 122
-     - ``hclk`` (x = 2,446.05), ``hresetn``, the 86 ``ahb_*`` pins and the
+     - ``hclk`` (x = 2,471.81), ``hresetn``, the 86 ``ahb_*`` pins and the
        34 ``scan_*`` pins
-     - x = 1,040.8 to 2,503.1
+     - x = 1,061.9 to 2,503.1
 
 Power
 -----
@@ -252,14 +254,15 @@ the routed DEF, so a change of the grid shows up in it.
 The static drops of the chip's grid and of the block's grid add. The block
 was signed off against the locked limit of 3% per rail, with ideal supplies
 at its feed points, 8 mW for each SRAM (an estimate) and the power of the
-testbench's workload run (406.8 mW at the typical corner). The last sign-off (run ``whole4``, previous base layout)
-measured 1.21% on ``vccd1`` (21.7 mV) and 1.26% on ``vssd1`` (22.7 mV). The
-block's share of the chip's limit is that measured drop, so with a chip limit
-of 3% per rail the chip's grid must hold its own drop to the feed points
-under 1.74% (31.3 mV) on ``vssd1`` and 1.79% on ``vccd1``. Note that the
-block's locked limit is the whole 3%, so its own sign-off would pass a later
-layout that takes more of the chip's budget. The share must be read again
-from each revision's sign-off (``signoff.txt`` in its hand-off folder).
+testbench's workload run (405.5 mW at the typical corner). The whole
+sign-off of the base (run ``base-final``) measured 1.26% on ``vccd1``
+(22.7 mV) and 1.24% on ``vssd1`` (22.3 mV). The block's share of the chip's
+limit is that measured drop, so with a chip limit of 3% per rail the chip's
+grid must hold its own drop to the feed points under 1.74% (31.3 mV) on
+``vccd1`` and 1.76% on ``vssd1``. Note that the block's locked limit is the
+whole 3%, so its own sign-off would pass a later layout that takes more of
+the chip's budget. The share is read again from each revision's sign-off
+(``signoff.txt`` in its hand-off folder).
 
 Keep-out
 --------
