@@ -25,7 +25,20 @@ ECO_CUT_RESISTANCE = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 # Repair aims. laypnr's own repair options keep the logic (no rebuilt cones)
 # and every unchanged cell in place, and pad only the ends that miss hold.
 ECO_SETUP_MARGIN ?= 0.05
-ECO_SLEW_MARGIN ?= 5
+# Sign-off reads the final base's setup as met under the production rules
+# (+0.008 ns at ss), while the ECO's session read it at -0.24 ns and its
+# setup repair added nine cells in the two most crowded spots of the layout,
+# where the incremental route then did not close. Setup repair is off.
+ECO_SETUP_REPAIR ?= 0
+# The router's own slew repair added nine buffers on nets that sign-off's
+# timer does not list, so only sign-off's list is repaired.
+ECO_REPAIR_DESIGN ?= 0
+# Spots where the base's route closed only after many passes: the state
+# input registers at the middle west channel mouth, and the corner of the
+# gap west of the staging block. Incremental routes there left 18 shorts
+# after every try, so the ECO edits no cell there (x0 y0 x1 y1 in um).
+ECO_CROWDED_SPOTS ?= 0 880 140 1010 940 960 1120 1060
+ECO_SLEW_MARGIN ?= 0
 ECO_HOLD_MARGIN ?= 0.03
 ECO_SETUP_ARGS = -skip_remap -skip_cell_moves -skip_placing_again
 ECO_HOLD_ARGS = -hold_missed_only -skip_cell_moves -skip_placing_again
@@ -43,6 +56,9 @@ ECO_ENV = \
   ECO_SLEW_BUFFER=sky130_fd_sc_hd__buf_8 \
   ECO_PORT_BUFFER=sky130_fd_sc_hd__buf_4 \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+  ECO_SETUP_REPAIR=$(ECO_SETUP_REPAIR) \
+  ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) \
+  ECO_CROWDED_SPOTS="$(ECO_CROWDED_SPOTS)" \
   ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" \
   ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" \
