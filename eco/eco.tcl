@@ -125,7 +125,7 @@ proc cell_variants {} {
 }
 
 # One net over the transition limit in sign-off's timer. A driver that may
-# change gets a variant of four times its drive (or the strongest there is),
+# change gets a variant of twice its drive (or the strongest there is),
 # which keeps the net's route. A frozen driver, a port or a driver at its
 # strongest gets a buffer half way to the loads instead.
 proc fix_transition {block variants name slew} {
@@ -161,6 +161,23 @@ proc fix_transition {block variants name slew} {
     return
   }
 
+  # The incremental route does not close in the most crowded spots of the
+  # base, so a net with a pin there is left as it is
+  set pins $places
+  if {$driver ne ""} {
+    lappend pins [lrange [$driver getAvgXY] 1 2]
+  }
+  foreach pin $pins {
+    lassign $pin pin_x pin_y
+    foreach {x0 y0 x1 y1} $::env(ECO_CROWDED_SPOTS) {
+      if {$pin_x >= [ord::microns_to_dbu $x0] && $pin_x <= [ord::microns_to_dbu $x1] &&
+          $pin_y >= [ord::microns_to_dbu $y0] && $pin_y <= [ord::microns_to_dbu $y1]} {
+        note [format "  left %s (%.3f ns): a pin of it stands in a crowded spot" $name $slew]
+        return
+      }
+    }
+  }
+
   if {$driver ne "" && ![[$driver getInst] isDoNotTouch]} {
     set inst [$driver getInst]
     set master [$inst getMaster]
@@ -170,7 +187,7 @@ proc fix_transition {block variants name slew} {
         lassign $variant strength stronger
         if {$strength > $drive} {
           set choice $stronger
-          if {$strength >= 4 * $drive} {
+          if {$strength >= 2 * $drive} {
             break
           }
         }
@@ -283,7 +300,9 @@ if {$step eq "repair"} {
 
   if {$round == 1} {
     # What this timer still finds over the limit
-    repair_design -slew_margin 0
+    if {$::env(ECO_REPAIR_DESIGN)} {
+      repair_design -slew_margin 0
+    }
 
     # Port buffers
     # A scan input stitched after port buffering can meet its first flop
@@ -310,9 +329,13 @@ if {$step eq "repair"} {
     note "Port buffers added: [llength $buffered_ports] ($buffered_ports)"
 
     # Setup at the slow corner, by sizing and buffering only, so that the
-    # logic stays as the base has it
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal \
-      {*}$::env(ECO_SETUP_ARGS)
+    # logic stays as the base has it. Where sign-off already reads setup as
+    # met on the base, this session (with the SRAMs' slow derate at every
+    # corner) can still read it short, so the step can be turned off.
+    if {$::env(ECO_SETUP_REPAIR)} {
+      repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal \
+        {*}$::env(ECO_SETUP_ARGS)
+    }
 
     # Hold at the typical and fast corners
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_ARGS)
@@ -424,58 +447,20 @@ proc router_violations {report} {
   return [list [dict keys $nets] $boxes]
 }
 
-# Signal nets with a pin near any of the boxes (microns), clock nets aside
-proc nets_near {block boxes margin} {
-  set nets [dict create]
-  set grow [ord::microns_to_dbu $margin]
-  set areas [lmap box $boxes {
-    lmap value $box side {-1 -1 1 1} { expr {[ord::microns_to_dbu $value] + $side * $grow} }
-  }]
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [$master isBlock]} {
-      continue
-    }
-    set cell [$inst getBBox]
-    foreach area $areas {
-      lassign $area x0 y0 x1 y1
-      if {[$cell xMax] < $x0 || [$cell xMin] > $x1 || [$cell yMax] < $y0 || [$cell yMin] > $y1} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-          dict set nets [$net getName] 1
-        }
-      }
-    }
-  }
-  return [dict keys $nets]
-}
-
-# Detailed routing until the router leaves no violation. Where it stops with
-# a few shorts left in a crowded spot, a plain second call mostly ends on the
-# same shorts, so the nets in them and every net with a pin nearby lose their
-# wires first, in a wider window each round.
+# Detailed routing until the router leaves no violation. Each further call
+# starts from the wires that the last one left. Taking the wires off the
+# nets round a violation, in a wider window each time, made this base worse
+# (18 shorts became over 100 in its crowded spots), so the calls are plain.
 proc route_clean {block results label} {
   set report $results/3_route_drc.rpt
-  for {set round 1} {$round <= 4} {incr round} {
+  for {set round 1} {$round <= 6} {incr round} {
     file delete $report
     detailed_route -output_drc $report {*}$::env(ECO_ROUTE_ARGS)
     lassign [router_violations $report] nets boxes
     note "$label, routing round $round: [llength $boxes] router violations on [llength $nets] nets"
-    if {![llength $boxes] || $round == 4} {
+    if {![llength $boxes]} {
       break
     }
-    set ripped 0
-    foreach name [lsort -unique [concat $nets [nets_near $block $boxes [expr {5.0 * $round}]]]] {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr ripped
-      }
-    }
-    note "  wires removed from $ripped nets within [expr {5 * $round}] um of them"
   }
   return [llength $boxes]
 }
