@@ -319,6 +319,12 @@ Revisions
      - ``build/handoff/base``
      - ``build/handoff/production``
 
+The production revision is not built yet. Its ECO has no layout free of
+router violations on the signed-off base (the run record ``eco`` gives the
+three attempts), so ``build/handoff/production`` is not written and only the
+base's views exist. Under the production rules the base itself meets setup
+and hold, with 37 pins over 1.0 ns at ss.
+
 The timing models leave the hold uncertainty to the chip's own constraints,
 so the production models differ from the base's in their pins' transition
 limit (1.0 ns) and wherever the ECO buffered or resized cells on port paths.

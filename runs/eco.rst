@@ -1,5 +1,95 @@
-Production ECO on the development base
-======================================
+Production ECO
+==============
+
+The production stepping takes the routed base database to 60 ps of hold
+uncertainty and a 1.0 ns transition limit (``make eco``, ``eco/``). The
+ECO has been signed off only on slack, electrical and frozen, on the
+previous base layout (the development base below). On the signed-off base
+(layout of commit 3a42c6e) its incremental route did not close in three
+attempts, so the production revision is not signed off and has no views.
+
+On the signed-off base
+----------------------
+
+Sign-off with the production configuration on the base itself
+(``make signoff-eco-base-slack``) shows what the ECO has to do. Setup and
+hold already pass with 60 ps of hold uncertainty, and 37 pins are over
+1.0 ns at ss, most of them on the buffered ``scan_mode`` and ``scan_en``
+distribution:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 319 s
+     fail slew/func/ss_100C_1v60: 37 pins over; worst g_lane[4].u_lane.u_window.u_clock_gate.u_cell/SCE
+       1.296 ns (at most 1), load_slew33414/X 1.157 ns (at most 1)
+   PASS  slack        48 of 48 items passed, 320 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, base layout under production rules)
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - Setup WNS, func (ns)
+     - +0.008
+     - +1.949
+     - +2.732
+   * - Hold WNS, func and shift (ns)
+     - +0.145
+     - +0.099
+     - +0.058
+   * - Pins over 1.0 ns
+     - 37 (worst 1.296 ns)
+     - 0
+     - 0
+
+Three attempts each repaired sign-off's list in the ECO's session and then
+routed the touched nets incrementally. Every one left router violations in
+the same two spots, both at SRAM corners where the base's own route had
+needed many passes of the routed repair: x = 28 to 32 um, y = 929 to 935 um
+(the north-west corner of the second west SRAM, under the middle group of
+state inputs), and x = 1,037 to 1,083 um, y = 1,002 to 1,018 um (the
+north-west corner of staging slice 2, at the mouth of the gap west of the
+staging block). The shorts lie between the qualifier's input nets and the
+buffered nets beside them on met1 to met4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Edits
+     - Router violations
+   * - 1: as on the development base (5% slew margin, drivers to four times
+       their drive, setup repair and the router's own slew repair, wires
+       taken off round each violation in wider windows)
+     - 159 cells added, 45 resized
+     - 33 after the first call, then 95, 115 and 99; 70 antenna
+       violations; stopped after 33 minutes
+   * - 2: no margin, drivers to twice their drive, no setup repair
+     - 16 added, 13 resized, 51 nets rerouted
+     - 24 after the first call, over 1,000 once wires were taken off round
+       them; a test with one 20-pass call and the router's own marker cure
+       on the same database left 18
+   * - 3: sign-off's list only, no repair of the router's own, no net with
+       a pin in the two spots, plain repeated calls
+     - 6 added, 13 resized, 40 nets rerouted
+     - 22, 20, 20 after three calls; stopped
+
+The likely cause is that the incremental global route reroutes nets in
+these two overflowed spots along with the touched ones, and the detailed
+route cannot place them again there. It was not confirmed. The next try
+would route only the touched nets, with every other net held as special
+wiring, or give these two spots more room in the base (a wider channel at
+the second west row, or the gap west of the staging block).
+
+Not done on the signed-off base, because no ECO layout without router
+violations exists: the ECO's whole sign-off, its checks of changed
+instances, frozen macros and grid and hold share, its equivalence proof,
+and the hand-off views of the production revision.
+
+Development base
+----------------
 
 .. note::
 
@@ -19,7 +109,7 @@ macros, pins and the clock tree are frozen, and every unchanged cell is
 locked while the repairs run.
 
 Results
--------
+~~~~~~~
 
 Slack and transition before and after, from sign-off's ``slack`` and
 ``electrical`` checks with the production configuration
@@ -196,7 +286,7 @@ The ECO's own figures, from ``eco_figures.log``:
      worst transition 0.989 ns, 0 pins over 1.0 ns
 
 Sign-off's timer and the router's
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 On the same SPEF, the router's timer reads a few long nets far faster than
 sign-off's timer. The worst one is ``net23081``, from ``max_cap27342``
@@ -211,7 +301,7 @@ resistances for later rounds). On the routed base that list matched
 sign-off's own report pin for pin (3.126 ns at ``rebuffer2442/A`` in both).
 
 First attempts
---------------
+~~~~~~~~~~~~~~
 
 The first complete ECO let the router's ``repair_design`` fix slew with a 5%
 margin and put a buffer half way along each listed net. Sign-off then failed
@@ -256,7 +346,7 @@ the nets in the violations and of every net with a pin within 5 um of them
 attempt that cleared all 11 shorts in one call of 173 s.
 
 Checks of the ECO
------------------
+~~~~~~~~~~~~~~~~~
 
 ``make eco-checks`` runs three scripts on the base and ECO DEFs. Each was
 seen to fail on a broken copy of the base DEF:
@@ -281,7 +371,7 @@ adds the port buffers that hold repair resized to delay cells, so the base's
 share reads 0.53% here against 0.42% for ``hold*`` alone.
 
 Failed or unchecked
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 - Sign-off counts 48 cells as moved where ``eco_changes.py`` counts none.
   The script counts a resized cell only once, as resized, and most upsized

@@ -30,12 +30,12 @@ of commit 3a42c6e (`runs/excerpts/base-final.txt`).
 
 | Target | Required | Base revision (`base-final`, 3a42c6e) | Production revision |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | not yet run on the final base |
-| Capture clock | 108 MHz (9.259 ns) | setup WNS +0.008 ns at ss | see `runs/eco.rst` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | not signed off: no ECO layout free of router violations (`runs/eco.rst`) |
+| Capture clock | 108 MHz (9.259 ns) | setup WNS +0.008 ns at ss | base under production rules: +0.008 ns (run `eco-base-slack`, 3a42c6e) |
 | Fabric clock | 50 MHz, asynchronous | met; crossings bounded, `crossings` PASS | |
 | Scan shift | 25 MHz, 16 chains | met in sign-off's shift mode; 16 chains of 18,110 flops shifted end to end | |
-| Hold uncertainty | 40 ps base, 60 ps production | hold WNS +0.078 ns at ff, +0.119 ns at tt | |
-| Max transition | 1.5 ns base, 1.0 ns production | `electrical` PASS; clock tree and flop-driven nets under 1.0 ns in the flow (worst 0.986 ns) | |
+| Hold uncertainty | 40 ps base, 60 ps production | hold WNS +0.078 ns at ff, +0.119 ns at tt | base under production rules: +0.058 ns at ff, +0.099 ns at tt, met without an ECO |
+| Max transition | 1.5 ns base, 1.0 ns production | `electrical` PASS; clock tree and flop-driven nets under 1.0 ns in the flow (worst 0.986 ns) | open: 37 pins over 1.0 ns at ss on the base (worst 1.296 ns), which the ECO could not route |
 | Hold buffers | under 2% of cell area | 631, 0.38% | |
 | Port budgets | st 4.2, ts 4.6, mc 3.7, AHB 10 ns | from the mean clock arrival, `sdc` and `clocks` PASS; port skew 0.333 ns | |
 | Clock | propagated, pin slew at tt under 150 ps | latency 4.74 ns at ss, skew 0.743 ns, pin slew 149.1 ps at tt | |
@@ -69,10 +69,16 @@ there with their causes: global-route overflow fell by 27% (15,268 to
 (5.20 to 4.74 ns), not by half. The margins of the signed-off layout are
 thin (setup +0.008 ns, clock-pin slew 149.1 ps of 150 ps).
 
-Open: the production revision. The ECO (`make eco`, `eco/`, record
-`runs/eco.rst`) closed sign-off's slack, electrical and frozen checks on the
-previous base layout, and runs on the signed-off base now; its whole
-sign-off and the hand-off views of both revisions (`make handoff`) follow.
+Open: the production revision, listed in `signoff/pending`. Under the
+production rules the base already meets setup and hold (60 ps of hold
+uncertainty), and 37 pins at ss are over 1.0 ns, worst 1.296 ns. The ECO
+(`make eco`, `eco/`) closed sign-off's slack, electrical and frozen checks
+on the previous base layout, but on the signed-off base its incremental
+route left 20 to 33 router violations in two crowded spots at SRAM corners
+in three attempts (record `runs/eco.rst`). So the production revision has
+no layout, no sign-off and no views. `make handoff-base` writes the base's
+views (GDS, LEF, Liberty at ss, tt and ff, netlist, DEF, SPEF for each
+corner, SDC for each mode, sign-off verdict and clock reports).
 Known weaknesses are listed in the design review table under Weaknesses
 found later, and in the testbench notes.
 
@@ -94,8 +100,8 @@ routed layout, and ends with a line of passed and failed steps (14 steps).
 off: the base to GDS with the whole sign-off and the project's own checks,
 then the production ECO on the base's routed database with its own whole
 sign-off, its checks of changed instances, frozen macros and grid and the
-hold-buffer share, and its equivalence proof. `make handoff` writes the
-views of both revisions (GDS, LEF, Liberty at ss, tt and ff, netlist, DEF,
+hold-buffer share, and its equivalence proof (the production half fails as
+listed above). `make handoff` writes the views of both revisions (GDS, LEF, Liberty at ss, tt and ff, netlist, DEF,
 SPEF for each corner, SDC for each mode, sign-off verdicts and clock
 reports) into `build/handoff/base` and `build/handoff/production`. Single
 steps are `make model-test`, `make unit`, `make sim TEST=workload`,
