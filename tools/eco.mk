@@ -33,11 +33,13 @@ ECO_SETUP_REPAIR ?= 0
 # The router's own slew repair added nine buffers on nets that sign-off's
 # timer does not list, so only sign-off's list is repaired.
 ECO_REPAIR_DESIGN ?= 0
-# Spots where the base's route closed only after many passes: the state
-# input registers at the middle west channel mouth, and the corner of the
-# gap west of the staging block. Incremental routes there left 18 shorts
-# after every try, so the ECO edits no cell there (x0 y0 x1 y1 in um).
-ECO_CROWDED_SPOTS ?= 0 880 140 1010 940 960 1120 1060
+# Spots where the base's route closed only after many passes: the corner
+# of the second west SRAM under the middle state inputs, and the corner of
+# staging slice 2 at the gap west of the staging block. Incremental routes
+# of nets that cross them left about 20 shorts there after every try, while
+# a route of the unchanged base left none, so the ECO edits no net whose
+# pins span them (x0 y0 x1 y1 in um, 100 um round the shorts).
+ECO_CROWDED_SPOTS ?= 0 830 250 1035 940 900 1180 1120
 ECO_SLEW_MARGIN ?= 0
 ECO_HOLD_MARGIN ?= 0.03
 ECO_SETUP_ARGS = -skip_remap -skip_cell_moves -skip_placing_again
