@@ -162,19 +162,22 @@ proc fix_transition {block variants name slew} {
   }
 
   # The incremental route does not close in the most crowded spots of the
-  # base, so a net with a pin there is left as it is
+  # base, so a net whose pins span one of them is left as it is
   set pins $places
   if {$driver ne ""} {
     lappend pins [lrange [$driver getAvgXY] 1 2]
   }
-  foreach pin $pins {
-    lassign $pin pin_x pin_y
-    foreach {x0 y0 x1 y1} $::env(ECO_CROWDED_SPOTS) {
-      if {$pin_x >= [ord::microns_to_dbu $x0] && $pin_x <= [ord::microns_to_dbu $x1] &&
-          $pin_y >= [ord::microns_to_dbu $y0] && $pin_y <= [ord::microns_to_dbu $y1]} {
-        note [format "  left %s (%.3f ns): a pin of it stands in a crowded spot" $name $slew]
-        return
-      }
+  set xs [lmap pin $pins {lindex $pin 0}]
+  set ys [lmap pin $pins {lindex $pin 1}]
+  set net_x0 [tcl::mathfunc::min {*}$xs]
+  set net_x1 [tcl::mathfunc::max {*}$xs]
+  set net_y0 [tcl::mathfunc::min {*}$ys]
+  set net_y1 [tcl::mathfunc::max {*}$ys]
+  foreach {x0 y0 x1 y1} $::env(ECO_CROWDED_SPOTS) {
+    if {$net_x1 >= [ord::microns_to_dbu $x0] && $net_x0 <= [ord::microns_to_dbu $x1] &&
+        $net_y1 >= [ord::microns_to_dbu $y0] && $net_y0 <= [ord::microns_to_dbu $y1]} {
+      note [format "  left %s (%.3f ns): its pins span a crowded spot" $name $slew]
+      return
     }
   }
 
