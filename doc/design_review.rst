@@ -196,6 +196,22 @@ is listed with what covers it so far.
        closes runs one slot late fails the ``runs`` run on the run-age
        assertion.
      - RTL assertions in the qualifier and staging
+   * - W3
+     - The signed-off base has thin margins: setup +0.008 ns at ss, a
+       clock-pin slew of 149.1 ps against 150 ps at tt, and a clock skew of
+       0.743 ns. A small change ahead of placement moved setup by up to
+       0.3 ns between layouts.
+     - serious
+     - open; recorded in the closure record
+     - sign-off on every layout
+   * - W4
+     - Five nets of the production revision stay over 1.0 ns (8 pins, worst
+       1.141 ns), because they span two crowded spots at SRAM corners where
+       an incremental route of the routed base does not close.
+     - serious
+     - open; needs a wider channel at the second west row or a wider gap
+       west of the staging block in a new base
+     - production sign-off ``electrical``
 
 Changes from closure
 --------------------

@@ -319,11 +319,12 @@ Revisions
      - ``build/handoff/base``
      - ``build/handoff/production``
 
-The production revision is not built yet. Its ECO has no layout free of
-router violations on the signed-off base (the run record ``eco`` gives the
-three attempts), so ``build/handoff/production`` is not written and only the
-base's views exist. Under the production rules the base itself meets setup
-and hold, with 37 pins over 1.0 ns at ss.
+The production revision changes 16 cells of the base (6 buffers added, 10
+cells resized) and nothing else: ports, pins, outline, macros, clock tree,
+grid and every register are the base's, as sign-off's frozen check confirms.
+Its sign-off leaves 8 pins at ss over the production limit of 1.0 ns
+(worst 1.141 ns), on nets inside the block, so the chip sees no difference
+at the pins beyond the timing models.
 
 The timing models leave the hold uncertainty to the chip's own constraints,
 so the production models differ from the base's in their pins' transition

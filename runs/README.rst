@@ -168,3 +168,33 @@ cells (macros excluded). A dash means the stage did not produce the figure.
      - 0
      - 1,022,073
      - ``closure.rst``, ``excerpts/base-final.txt``
+   * - base-release (whole sign-off with --release)
+     - 3a42c6e
+     - GDS, release run
+     - +0.008 (sign-off)
+     - 0
+     - +0.078 (sign-off)
+     - 11,501
+     - 0
+     - 1,022,073
+     - ``release-1.0.rst``, ``excerpts/base-release.txt``
+   * - eco attempts 1 to 3 (production ECO on the signed-off base)
+     - 81287db and before
+     - ECO, detailed route
+     - 
+     - 
+     - 
+     - 
+     - 18 to 115 left
+     - 
+     - ``eco.rst``
+   * - eco-final (production ECO, attempt 4, whole sign-off)
+     - 5e80ebf on the base of 3a42c6e
+     - ECO to GDS, whole sign-off
+     - +0.009 (sign-off)
+     - 0
+     - +0.058 (sign-off)
+     - 
+     - 0
+     - 1,022,229
+     - ``eco.rst``, ``release-1.0.rst``

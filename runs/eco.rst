@@ -2,11 +2,11 @@ Production ECO
 ==============
 
 The production stepping takes the routed base database to 60 ps of hold
-uncertainty and a 1.0 ns transition limit (``make eco``, ``eco/``). The
-ECO has been signed off only on slack, electrical and frozen, on the
-previous base layout (the development base below). On the signed-off base
-(layout of commit 3a42c6e) its incremental route did not close in three
-attempts, so the production revision is not signed off and has no views.
+uncertainty and a 1.0 ns transition limit (``make eco``, ``eco/``). On the
+signed-off base (layout of commit 3a42c6e) the fourth attempt routes clean
+and its whole sign-off (run ``eco-final``) leaves one item open: 8 pins over
+1.0 ns at ss, worst 1.141 ns, on five nets that the ECO must leave alone,
+listed in ``signoff/pending``.
 
 On the signed-off base
 ----------------------
@@ -44,8 +44,8 @@ distribution:
      - 0
      - 0
 
-Three attempts each repaired sign-off's list in the ECO's session and then
-routed the touched nets incrementally. Every one left router violations in
+Each attempt repaired sign-off's list in the ECO's session and then routed
+the touched nets incrementally. The first three left router violations in
 the same two spots, both at SRAM corners where the base's own route had
 needed many passes of the routed repair: x = 28 to 32 um, y = 929 to 935 um
 (the north-west corner of the second west SRAM, under the middle group of
@@ -75,18 +75,82 @@ buffered nets beside them on met1 to met4.
        a pin in the two spots, plain repeated calls
      - 6 added, 13 resized, 40 nets rerouted
      - 22, 20, 20 after three calls; stopped
+   * - 4: as 3, and no net whose pins span a window 100 um round either
+       spot
+     - 6 added, 9 resized, 32 nets rerouted
+     - 0 in every round
 
-The likely cause is that the incremental global route reroutes nets in
-these two overflowed spots along with the touched ones, and the detailed
-route cannot place them again there. It was not confirmed. The next try
-would route only the touched nets, with every other net held as special
-wiring, or give these two spots more room in the base (a wider channel at
-the second west row, or the gap west of the staging block).
+A route of the unchanged base in the same session (incremental global
+route, then 20 passes of detailed routing) left no violation, so the
+shorts come from rerouting nets that cross the two spots. Attempts 1 to 3
+still edited such nets: three of the 13 resized drivers
+(``load_slew33588``, ``load_slew33607`` and ``load_slew18230``, on the
+``scan_mode`` and ``scan_en`` trees) lie 100 to 150 um from the spots, and
+their nets span them.
 
-Not done on the signed-off base, because no ECO layout without router
-violations exists: the ECO's whole sign-off, its checks of changed
-instances, frozen macros and grid and hold share, its equivalence proof,
-and the hand-off views of the production revision.
+Attempt 4 leaves every net whose pins span a window 100 um round either
+spot (``ECO_CROWDED_SPOTS`` in ``tools/eco.mk``). Five of the 20 listed
+nets stay as they are, and the rest route clean:
+
+.. code-block:: text
+
+   left net8286 (1.141 ns): its pins span a crowded spot
+   left net27992 (1.094 ns): its pins span a crowded spot
+   left net28011 (1.078 ns): its pins span a crowded spot
+   left net18230 (1.042 ns): its pins span a crowded spot
+   left net24004 (1.010 ns): its pins span a crowded spot
+   Round 1: 6 cells added, 9 resized, 0 moved, 0 removed
+   Round 1, routing round 1: 0 router violations on 0 nets
+   Round 1: antenna violations after detailed routing: 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, production configuration)
+     - Base, ``eco-base-slack``
+     - After the ECO, ``eco-final``
+   * - Setup WNS at ss (ns)
+     - +0.008
+     - +0.009
+   * - Hold WNS at ff (ns)
+     - +0.058
+     - +0.058
+   * - Verdict
+     - electrical fails
+     - SIGNOFF OPEN, 29 checks passed, ``electrical`` open
+   * - Pins over 1.0 ns at ss
+     - 37, worst 1.296 ns
+     - 8, worst 1.141 ns (``_080345_/B1``)
+   * - Cells added, resized, moved
+     -
+     - 6 added, 10 resized, 0 moved: 16 cells, 0.02% of the base
+       (``make eco-checks``, limit 4%)
+   * - Flops and clock gates changed
+     -
+     - none
+   * - Macros and grid shapes changed
+     -
+     - none
+   * - Hold buffers
+     - 812, 0.55% of cell area
+     - 812, 0.55% (none added)
+   * - Nets rerouted
+     -
+     - 32 in round 1, 2 in round 2, none in round 3
+   * - Router and antenna violations
+     -
+     - 0 and 0
+   * - Equivalence with the RTL (``make equiv-eco``)
+     -
+     - equivalent (exit 0)
+   * - Run time of ``make eco`` after the base's parasitics
+     -
+     - 4.3 min
+
+The five nets that stay over the limit need room in the base, which the
+frozen macros and pins of this revision do not allow: a wider channel at
+the second west row, or a wider gap west of the staging block, for the
+next base.
 
 Development base
 ----------------

@@ -14,3 +14,18 @@ dufftown_scu,setup_slack_ns,0.00807
 dufftown_scu,synth_cells,69147
 dufftown_scu,timed_endpoints,101874
 dufftown_scu,wire_length_um,4.97021e+06
+dufftown_scu_eco,bench_cycles,6855
+dufftown_scu_eco,bench_vectors_per_kcycle,1000
+dufftown_scu_eco,cell_area_um2,1.02223e+06
+dufftown_scu_eco,core_area_um2,4.87476e+06
+dufftown_scu_eco,die_area_um2,4.92364e+06
+dufftown_scu_eco,excepted_endpoints,21628
+dufftown_scu_eco,exceptions,16
+dufftown_scu_eco,hold_slack_ns,0.057563
+dufftown_scu_eco,max_delays_ns,29.259
+dufftown_scu_eco,period_ns,9.259
+dufftown_scu_eco,power_mw,405.53
+dufftown_scu_eco,setup_slack_ns,0.008521
+dufftown_scu_eco,synth_cells,69147
+dufftown_scu_eco,timed_endpoints,101874
+dufftown_scu_eco,wire_length_um,4.96788e+06

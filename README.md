@@ -9,7 +9,9 @@ memory controller takes them. Control is an AHB-Lite slave at 50 MHz. The
 block is one flat level in sky130hd with fourteen SRAMs. Two revisions are
 built from one routed database: the base revision for engineering samples
 and the production revision, an ECO under the chip's revised hold and
-transition rules.
+transition rules. Release 1.0 gives the figures of commit 3a42c6e for the
+base (signed off) and of the ECO of commit 5e80ebf on it for the production
+revision (one item open); `runs/release-1.0.rst` is its record.
 
 ![Routed layout](doc/images/layout.png)
 
@@ -30,25 +32,25 @@ of commit 3a42c6e (`runs/excerpts/base-final.txt`).
 
 | Target | Required | Base revision (`base-final`, 3a42c6e) | Production revision |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | not signed off: no ECO layout free of router violations (`runs/eco.rst`) |
-| Capture clock | 108 MHz (9.259 ns) | setup WNS +0.008 ns at ss | base under production rules: +0.008 ns (run `eco-base-slack`, 3a42c6e) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` PASS, 30 checks (`base-release`) | SIGNOFF OPEN (`eco-final`): every check passes but `electrical` |
+| Capture clock | 108 MHz (9.259 ns) | setup WNS +0.008 ns at ss | `slack` PASS (`eco-final`) |
 | Fabric clock | 50 MHz, asynchronous | met; crossings bounded, `crossings` PASS | |
 | Scan shift | 25 MHz, 16 chains | met in sign-off's shift mode; 16 chains of 18,110 flops shifted end to end | |
-| Hold uncertainty | 40 ps base, 60 ps production | hold WNS +0.078 ns at ff, +0.119 ns at tt | base under production rules: +0.058 ns at ff, +0.099 ns at tt, met without an ECO |
-| Max transition | 1.5 ns base, 1.0 ns production | `electrical` PASS; clock tree and flop-driven nets under 1.0 ns in the flow (worst 0.986 ns) | open: 37 pins over 1.0 ns at ss on the base (worst 1.296 ns), which the ECO could not route |
-| Hold buffers | under 2% of cell area | 631, 0.38% | |
+| Hold uncertainty | 40 ps base, 60 ps production | hold WNS +0.078 ns at ff, +0.119 ns at tt | `slack` PASS with 60 ps (`eco-final`); the base alone meets it (+0.058 ns at ff, run `eco-base-slack`) |
+| Max transition | 1.5 ns base, 1.0 ns production | `electrical` PASS; clock tree and flop-driven nets under 1.0 ns in the flow (worst 0.986 ns) | open: 8 pins over 1.0 ns at ss (worst 1.141 ns), from 37 (worst 1.296 ns) before the ECO |
+| Hold buffers | under 2% of cell area | 631, 0.38% | 812 with delay cells, 0.55% (`make eco-checks`); none added by the ECO |
 | Port budgets | st 4.2, ts 4.6, mc 3.7, AHB 10 ns | from the mean clock arrival, `sdc` and `clocks` PASS; port skew 0.333 ns | |
 | Clock | propagated, pin slew at tt under 150 ps | latency 4.74 ns at ss, skew 0.743 ns, pin slew 149.1 ps at tt | |
 | Starting utilization | 55% | 55.1% | |
 | Outline | fixed at RTL freeze, 4,923,700 um2 at most | 2528.16 x 1947.52 um, 4,923,642 um2, `goals` PASS | same |
-| Cells | about 75,000 | 69,147 synthesized; 84,041 placed | |
+| Cells | about 75,000 | 69,147 synthesized; 84,041 placed | 16 changed by the ECO (0.02%, limit 4%), no flop |
 | SRAMs | 14 | 14, `macros` PASS | same |
 | Throughput | one vector a cycle at up to a word a record | 1000 vectors per thousand offered, `goals` PASS | same RTL |
 | Power | | 405.5 mW on the workload at tt | |
 | Static IR drop | 3% per rail, 8 mW per SRAM | 1.26% on vccd1 (22.7 mV), 1.24% on vssd1 (estimate: SRAM power is the stated 8 mW) | |
-| Keep-out | 350 um square, north-east | no cells, wires, vias, fill or grid inside | |
-| DRC and LVS | clean | router 0 violations; `drc` and `lvs` PASS | |
-| Equivalence | netlist equal to the RTL | `equiv`, `rtl`, `gatesim` PASS; routed netlist proved equal by the equivalence checker | |
+| Keep-out | 350 um square, north-east | no cells, wires, vias, fill or grid inside | frozen with the base (`frozen` PASS) |
+| DRC and LVS | clean | router 0 violations; `drc` and `lvs` PASS | router 0 violations; `drc` and `lvs` PASS (`eco-final`) |
+| Equivalence | netlist equal to the RTL | `equiv`, `rtl`, `gatesim` PASS; routed netlist proved equal by the equivalence checker | `equiv`, `rtl`, `gatesim` PASS; ECO netlist proved equal (`make equiv-eco`) |
 | Latency to staging | at most 12 cycles | fixed seven-stage pipeline, runs closed at four slots; assertions hold in every bench run | same RTL |
 
 ## Status
@@ -69,16 +71,16 @@ there with their causes: global-route overflow fell by 27% (15,268 to
 (5.20 to 4.74 ns), not by half. The margins of the signed-off layout are
 thin (setup +0.008 ns, clock-pin slew 149.1 ps of 150 ps).
 
-Open: the production revision, listed in `signoff/pending`. Under the
-production rules the base already meets setup and hold (60 ps of hold
-uncertainty), and 37 pins at ss are over 1.0 ns, worst 1.296 ns. The ECO
-(`make eco`, `eco/`) closed sign-off's slack, electrical and frozen checks
-on the previous base layout, but on the signed-off base its incremental
-route left 20 to 33 router violations in two crowded spots at SRAM corners
-in three attempts (record `runs/eco.rst`). So the production revision has
-no layout, no sign-off and no views. `make handoff-base` writes the base's
-views (GDS, LEF, Liberty at ss, tt and ff, netlist, DEF, SPEF for each
-corner, SDC for each mode, sign-off verdict and clock reports).
+The production revision is not fully signed off. Its ECO (`make eco`,
+`eco/`, record `runs/eco.rst`) repairs the pins that sign-off finds over
+1.0 ns on the base, routes clean and passes every check of its whole
+sign-off but one: 8 pins stay over 1.0 ns at ss (worst 1.141 ns) on five
+nets that span two crowded spots at SRAM corners, which the ECO leaves as
+they are because its incremental route did not close there in three
+attempts. That item is listed in `signoff/pending`. The base itself meets
+setup and 60 ps of hold without the ECO. `make handoff` writes the views of
+both revisions (GDS, LEF, Liberty at ss, tt and ff, netlist, DEF, SPEF for
+each corner, SDC for each mode, sign-off verdict and clock reports).
 Known weaknesses are listed in the design review table under Weaknesses
 found later, and in the testbench notes.
 
@@ -100,8 +102,8 @@ routed layout, and ends with a line of passed and failed steps (14 steps).
 off: the base to GDS with the whole sign-off and the project's own checks,
 then the production ECO on the base's routed database with its own whole
 sign-off, its checks of changed instances, frozen macros and grid and the
-hold-buffer share, and its equivalence proof (the production half fails as
-listed above). `make handoff` writes the views of both revisions (GDS, LEF, Liberty at ss, tt and ff, netlist, DEF,
+hold-buffer share, and its equivalence proof (the production half stays
+open as listed above). `make handoff` writes the views of both revisions (GDS, LEF, Liberty at ss, tt and ff, netlist, DEF,
 SPEF for each corner, SDC for each mode, sign-off verdicts and clock
 reports) into `build/handoff/base` and `build/handoff/production`. Single
 steps are `make model-test`, `make unit`, `make sim TEST=workload`,
