@@ -69,8 +69,11 @@ latest register of a group. The figures come from ``scripts/clock_report.tcl``
 (final DEF with SHA-256 ``7ccba38b0636…``) with the parasitics of its whole
 sign-off run ``base-final``, whose own mean arrivals they match. The
 production revision keeps the clock tree, so its figures differ only by the
-wires that its ECO rerouted nearby; ``make handoff`` writes each revision's
-figures beside its views (``clock_CORNER.txt``).
+wires that its ECO rerouted nearby: its ``cap_clk`` means are 4.755, 2.644
+and 1.710 ns at ss, tt and ff, with 0.748, 0.473 and 0.303 ns of skew (run
+``eco-final``), and ``hclk`` is unchanged to the picosecond. ``make
+handoff`` writes each revision's figures beside its views
+(``clock_CORNER.txt``).
 
 .. list-table:: Insertion delay and skew, base revision (ns)
    :header-rows: 1
