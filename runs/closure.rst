@@ -329,6 +329,10 @@ is kept for the next placement.
      - 751, 0.42%
      - 631, 0.38%
 
+A CI run from a clean checkout of commit 01f228a rebuilt this layout with
+the same final DEF (SHA-256 ``7ccba38b0636...``) and passed its 14 steps in
+27 minutes.
+
 What failed or went unchecked
 -----------------------------
 
