@@ -84,6 +84,9 @@ attempts. That item is listed in `signoff/pending`. The base itself meets
 setup and 60 ps of hold without the ECO. `make handoff` writes the views of
 both revisions (GDS, LEF, Liberty at ss, tt and ff, netlist, DEF, SPEF for
 each corner, SDC for each mode, sign-off verdict and clock reports).
+Both revisions were built and signed off step by step with the targets
+that `make signoff` runs (runs `base-final`, `base-release` and `eco-final`);
+one uninterrupted `make signoff` from a clean checkout has not been run.
 Known weaknesses are listed in the design review table under Weaknesses
 found later, and in the testbench notes.
 
