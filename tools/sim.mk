@@ -1,3 +1,31 @@
+# Testbench and unit testbenches
+
+SIM_THREADS ?= 4
+SIM_OPTIONS = --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(addprefix +define+,$(SIM_DEFINES))
+
+.PHONY: sim unit
+
+# testbench on the RTL, one run: make sim TEST=traffic ARGS=+seed=2
+# The bench ends a hung run with a failure but without an error, so the
+# exit status alone is not enough and BENCH PASS is required as well.
+sim: $(RTL) $(BENCH) $(SRAM_MODELS)
+	mkdir -p build/sim
+	poppy sim $(SIM_OPTIONS) $(CELL_MODELS) $(SRAM_MODELS) $(RTL) $(BENCH) --top scu_tb \
+	  +test=$(TEST) $(ARGS) +period_ns=$(SIM_PERIOD_NS) >build/sim/$(TEST).log 2>&1; status=$$?; \
+	  grep -v warning build/sim/$(TEST).log; test $$status -eq 0
+	grep -q '^BENCH PASS' build/sim/$(TEST).log
+
+# unit testbenches: make unit (or unit-scu_control)
+UNITS := $(patsubst tests/unit/%_tb.sv,%,$(wildcard tests/unit/*_tb.sv))
+
+unit: $(addprefix unit-,$(UNITS))
+
+unit-%: tests/unit/%_tb.sv $(RTL) $(SRAM_MODELS)
+	mkdir -p build/unit/$*
+	poppy sim $(SIM_OPTIONS) $(CELL_MODELS) $(SRAM_MODELS) $(RTL) $< --top $*_tb +seed=1 \
+	  >build/unit/$*/run.log 2>&1; status=$$?; grep -v warning build/unit/$*/run.log | tail -3; test $$status -eq 0
+	grep -q '^PASS' build/unit/$*/run.log
+
 # Four-state simulation: no control output unknown after the resets
 
 XCHECK_DIR := build/xcheck
