@@ -15,7 +15,7 @@ CELLS_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 CELL_MODELS := -DFUNCTIONAL -DUNIT_DELAY= $(CELLS_DIR)/primitives.v $(CELLS_DIR)/sky130_fd_sc_hd.v
 SRAM_MODELS := $(wildcard tb/models/*.v)
 
-.PHONY: all model-test lint unit sim signoff-function layout-signoff check-targets early ci signoff signoff-power-sources release clean
+.PHONY: all model-test lint sim-verilator FORCE signoff-function layout-signoff check-targets early ci signoff signoff-power-sources release clean
 
 all: ci
 
@@ -33,27 +33,28 @@ model-test:
 lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module $(TOP) $(CELL_MODELS) $(SRAM_MODELS) $(RTL)
 
-# testbench on the RTL, one run: make sim TEST=traffic
-build/sim/Vscu_tb: $(RTL) $(BENCH) $(SRAM_MODELS)
-	mkdir -p build/sim
-	verilator --binary --timing -Wno-fatal -j $(JOBS) --Mdir build/sim --top-module scu_tb \
-	  $(CELL_MODELS) $(SRAM_MODELS) $(RTL) $(BENCH) >build/sim/build.log 2>&1 || (tail -30 build/sim/build.log; false)
-
+# Bench settings for make sim and make unit (tools/sim.mk). The period is the
+# capture clock's, and a speed grade adds its define (make sim SIM_DEFINES=NAME).
 TEST ?= traffic
-sim: build/sim/Vscu_tb
-	build/sim/Vscu_tb +test=$(TEST) $(ARGS) +period_ns=9.259
+SIM_PERIOD_NS ?= $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+SIM_DEFINES ?=
 
-# unit testbenches: make unit (or unit-scu_control)
-UNITS := $(patsubst tests/unit/%_tb.sv,%,$(wildcard tests/unit/*_tb.sv))
+# testbench in Verilator, as sign-off runs it: make sim-verilator TEST=traffic
+SIM_VERILATOR_DIR := build/sim/verilator
 
-unit: $(addprefix unit-,$(UNITS))
+# The defines are kept in a file that changes only with them, so that a
+# change of speed grade rebuilds the model.
+$(SIM_VERILATOR_DIR)/defines.txt: FORCE
+	mkdir -p $(@D)
+	echo '$(SIM_DEFINES)' | cmp -s - $@ || echo '$(SIM_DEFINES)' >$@
 
-unit-%: tests/unit/%_tb.sv $(RTL) $(SRAM_MODELS)
-	mkdir -p build/unit/$*
-	verilator --binary --timing --assert -Wno-fatal -j $(JOBS) --Mdir build/unit/$* -o sim --top-module $*_tb \
-	  $(CELL_MODELS) $(SRAM_MODELS) $(RTL) $< >build/unit/$*/build.log 2>&1 || (tail -30 build/unit/$*/build.log; false)
-	build/unit/$*/sim +seed=1 | tee build/unit/$*/run.log | tail -3
-	grep -q '^PASS' build/unit/$*/run.log
+$(SIM_VERILATOR_DIR)/Vscu_tb: $(RTL) $(BENCH) $(SRAM_MODELS) $(SIM_VERILATOR_DIR)/defines.txt
+	verilator --binary --timing -Wno-fatal -j $(JOBS) --Mdir $(SIM_VERILATOR_DIR) --top-module scu_tb \
+	  $(addprefix +define+,$(SIM_DEFINES)) $(CELL_MODELS) $(SRAM_MODELS) $(RTL) $(BENCH) \
+	  >$(SIM_VERILATOR_DIR)/build.log 2>&1 || (tail -30 $(SIM_VERILATOR_DIR)/build.log; false)
+
+sim-verilator: $(SIM_VERILATOR_DIR)/Vscu_tb
+	$< +test=$(TEST) $(ARGS) +period_ns=$(SIM_PERIOD_NS)
 
 # sign-off groups that need only the sources
 signoff-function:
