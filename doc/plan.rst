@@ -262,3 +262,203 @@ cross every SRAM and drop onto its met4 supply ring. Every layer stops at the
 keep-out. For IR analysis the grid is fed only at the ends of the met5
 straps on the block's west and east edges, which is where the chip's grid
 connects, and each SRAM draws 8 mW.
+
+Speed grade
+-----------
+
+The level ``dufftown_scu_fast`` is the same block at 125 MHz for state
+clocks above 100 MHz: ``cap_clk`` at 8.0 ns with 0.24 ns of setup
+uncertainty, built to the production rules (60 ps of hold uncertainty,
+1.0 ns transition, hold buffers under 2% of the cell area). The ports,
+their edges and budgets in ns, ``hclk``, the shift mode, the fourteen
+SRAMs, the window depth of 64, the records and the outline stay as they
+are, and so does every cycle seen at the ports. Its RTL changes are
+selected by the define ``SCU_FAST`` in its own design file
+(``designs/dufftown_scu_fast.json``, which also gives the bench its 8.0 ns
+period), so the base and production revisions rebuild byte for byte. Its
+constraints are ``constraints/fast/``, its layout scripts ``flow/fast/``.
+
+What limits the clock
+^^^^^^^^^^^^^^^^^^^^^
+
+The signed-off base layout, timed at 8.0 ns on sign-off's own parasitics,
+fails on 5,754 endpoints (run record ``fast-probe``). Most of the loss is
+in the clock tree, which launches the worst paths 0.5 to 0.75 ns late and
+spends about 0.5 ns more in the derate over its 5 ns of insertion delay,
+and in wires that the floorplan made long. The rest is logic depth in the
+dictionary compare, the qualifier's fold and the staging fill arithmetic.
+
+Budgets
+^^^^^^^
+
+A full cycle at the slow corner leaves about 6.1 ns for logic and wire.
+The tree is planned at 3.0 ns of insertion delay and 0.35 ns of skew, and
+a scan flop takes about 0.8 ns from clock to output and 0.5 ns of setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Time (ns)
+     - Taken by
+     - Left for logic and wire (ns)
+   * - register to register
+     - 8.0
+     - 0.24 uncertainty, 0.35 skew, 0.8 clock to output, 0.5 setup
+     - 6.1
+   * - SRAM read into ``stored_word``
+     - 4.0 (falling to rising edge)
+     - 0.24, 0.35, 0.82 macro clock to ``dout1`` (0.384 x 1.95 x 1.10),
+       0.5 setup
+     - 2.1
+   * - state inputs ``st_``
+     - 8.0 - 4.2 = 3.8
+     - 0.24, 0.5 setup, 0.18 (half the skew, register against the mean)
+     - 2.9
+   * - timestamp ``ts_``
+     - 8.0 - 4.6 = 3.4
+     - as above
+     - 2.5
+   * - link outputs ``mc_``
+     - 8.0 - 3.7 = 4.3
+     - 0.24, 0.18, 0.8 clock to output
+     - 3.1
+   * - scan ports of ``cap_clk``
+     - 4.0 (half the period)
+     - 0.24, 0.18, 0.8 or 0.5
+     - 2.3 to 2.8
+
+The SRAM read stays a half-cycle read. The macro gives ``dout1`` after the
+falling edge, and the base's read path lost its margin in 2.4 ns of buffered
+wire between the read pins and ``stored_word``, not in the macro. With each
+lane's ``stored_word`` beside its SRAM's read edge the path needs well
+under the 2.1 ns. A read with a full cycle would need the read port on the
+inverted clock, which moves the address and ``csb1`` into half a cycle
+instead and adds an inverter to every SRAM clock, or a falling-edge data
+register, which scan chains must then order. Neither gains anything that
+the placement does not give.
+
+Port registers stay next to their pins. Their clocks must arrive no
+earlier than the mean arrival less half the skew, or the input budget
+shrinks and hold delay cells appear on the state and timestamp paths (2.9
+ns of them on ``ts_value[47]`` in the base).
+
+RTL changes
+^^^^^^^^^^^
+
+No stage is added. Every record still takes seven cycles from the end of
+its slot (E1) into staging (E8), so the latency bound of the Dufftown-SCU
+interface, Latency bound, holds as before with the run closed at four
+slots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Change under ``SCU_FAST``
+   * - broadcast into the windows, SRAM address
+     - The qualifier's ``slot_vector`` loads ``in_data`` every cycle, so each
+       lane now registers its own 16 bits of ``in_data`` at E1 instead, in
+       copies that feed at most 16 window entries each and one that feeds
+       the dictionary's hash. The copies sit in the lane's region, and the
+       wire from the state pins becomes the E0 to E1 path, which has no
+       logic.
+   * - dictionary compare
+     - The probe's set hash and its matches with the three write-back
+       stages are registered at E3, one cycle early, and both ways of the
+       read word and of each write-back word are compared in parallel. The
+       result is selected with the registered matches ANDed with the
+       registered write-back valid flags.
+   * - qualifier
+     - The compare with the last vector is ten 16-bit compares joined at
+       the end, and ``fold`` selects late between run counts, ages and slot
+       fields computed for both of its values.
+   * - staging
+     - The fill arithmetic of the append is precomputed from registers, with
+       the chunk's word count and remainder registered by the packer at E7
+       beside its length.
+   * - packer, scan outputs, ports, SRAM read
+     - no RTL change; placement, chains and the tree
+
+Dictionary forwarding at 8.0 ns
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The read, the write and the forwarding depth do not move. Only the place
+where the set matches are computed moves, one cycle earlier. For a vector
+``V`` in the compare stage in the cycle that ends at E(n+1), its registers
+at En are ``value_e3``, the set ``h(V)`` and one match flag for each
+write-back stage. The match of stage 0 is taken at En from the write that
+enters stage 0 at the same edge, which is the one of the vector compared
+just before ``V``, or the sweep's. Its set is known during that cycle, but
+whether that vector misses is known only at the edge, so the flag holds the
+set equality and the registered ``write_valid[0]`` gives the rest. Stages
+1 and 2 take their matches from stages 0 and 1 as they are before the edge.
+
+Three vectors ``A``, ``B`` and ``C`` of the same set ``X``, each missing,
+one a cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - ``A``
+     - ``B``
+     - ``C``
+     - Write-back stages after the edge
+   * - E2
+     - read of ``X`` taken by the macro
+     -
+     -
+     -
+   * - E3
+     - ``stored_word``, matches against stages 0 to 2
+     - read of ``X``
+     -
+     -
+   * - E4
+     - misses, ``W_A`` = {way 0, ``A``} into stage 0
+     - matches: stage 0 gets ``h(A)`` = ``X``
+     - read of ``X``
+     - 0: ``W_A``
+   * - E5
+     - ``W_A`` taken by the write port
+     - compares against ``W_A`` from stage 0, misses, ``W_B`` = {``A``,
+       ``B``}
+     - matches: stage 0 ``h(B)``, stage 1 ``h(A)``
+     - 0: ``W_B``, 1: ``W_A``
+   * - E6
+     - ``W_A`` in the array after the falling edge of E5
+     -
+     - compares against ``W_B`` (youngest), misses, ``W_C`` = {``B``, ``C``}
+     - 0: ``W_C``, 1: ``W_B``, 2: ``W_A``
+
+A lookup of ``X`` read at E3, E4 or E5 finds ``W_A`` in stage 0, 1 or 2
+when it is compared, and one read at E6 or later finds it in the array, so
+the three stages still cover every read that misses the write. The read at E5
+shares its cycle with the write of ``W_A`` and is held off by ``csb1`` as
+in the base. A sweep fills the stages with cleared sets in the same way,
+and no lookup is in flight during it, which the dictionary's assertion
+checks.
+
+Floorplan and clock tree
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each lane gets one placement region that faces its dictionary's read edge
+and the path from the state pins, with its ``stored_word`` beside the read
+pins. The packer and marker lie between the lanes and the staging block,
+and the link sits at the east pins. The macros are rearranged under the
+same rules (channels of at least 60 um at the top and bottom edges, 25 um
+at the sides, R0 or MX, clear of the keep-out) where that is what gives
+the lanes their regions. The aim is a global route overflow under 1,500
+before any detailed route, against 11,501 in the base.
+
+``cap_clk`` gets a pre-placed trunk of large clock buffers from its pin to
+the lane regions and the other groups of sinks, and the tree builder runs
+only below the trunk. Each window's clock gate sits beside its window and
+its branch is built from there. The SRAM clock pins are balanced with the
+registers that drive their addresses. The aims are an insertion delay under
+3.0 ns at ss, a skew under 0.35 ns and a clock-pin slew at tt of at most
+135 ps, 10% under sign-off's 150 ps.
+
+Scan chains start and end by the scan pins on the south edge, with a port
+buffer on every head and tail, so no chain end crosses the die.
