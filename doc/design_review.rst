@@ -162,6 +162,91 @@ Second review
      - The link buffer holds four words, so a word leaves every cycle.
      - bench ``workload`` with records close to one word
 
+Speed grade review
+------------------
+
+The plan's section Speed grade was reviewed by a reviewer who had only the
+requirements, the interface and the plan. The forwarding cases (three and
+four misses of one set in a row, a hit on a value still in a write-back
+stage, a lookup two and three cycles after a miss, other sets with equal
+hashes, the first lookups after a sweep), the argument against an added
+stage, the lane input registers around the sweep, the overflow reserve and
+the resets without clear of the new registers were worked through and
+held. The table gives what did not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The clock-slew aim named clock pins at tt, while the requirements
+       build a tree with a clock-path slew limit to that limit at the slow
+       corner, where 135 ps at tt is about 260 ps.
+     - serious as reported
+     - The constraints set no clock-path slew limit, so the 150 ps bar is
+       sign-off's clock check at tt and the tree is held to 1.0 ns at ss like
+       every net. The aim now covers every pin of the tree, and the clock
+       report gives the slew at all three corners.
+     - ``make fast-clock-report`` at ss, tt and ff; sign-off ``clocks`` and
+       ``electrical`` on the fast layout
+   * - G2
+     - The budgets left out the derate on the unshared part of the tree (up
+       to 0.3 ns, 0.15 ns at a port) and the duty-cycle distortion of a
+       half-cycle path, and did not mark the SRAM figures as estimates.
+     - minor
+     - Budgets recomputed with both terms, SRAM rows marked as estimates.
+     - sign-off ``slack`` on the fast layout
+   * - G3
+     - The port rule bounded only an early register clock, had no row for
+       ``mc_ready`` into 129 enables, and did not say where the port budgets
+       are counted from.
+     - minor
+     - Port registers within half the skew of the mean on either side, an
+       ``mc_ready`` row, and the mean arrival taken from the tree as built.
+     - sign-off ``sdc`` and ``clocks`` (port skew) on the fast layout
+   * - G4
+     - The scan row's arithmetic was off (2.8 to 3.1 ns, not 2.3 to 2.8) and
+       the shift mode had no row.
+     - minor
+     - Rows for the scan ports in ``func`` and for every port in ``shift``.
+     - sign-off ``slack`` in both modes
+   * - G5
+     - The chunk's word count and remainder are bits of its length, so
+       registering them takes nothing off the append: the fill plus the
+       remainder still carries into the word count (fill 100 or 127 with
+       263 bits gives two or three words).
+     - minor
+     - The staging change registers what the append needs from registers
+       only, and every precomputed field is reloaded each cycle from reset
+       state.
+     - unit ``scu_packer_staging_tb`` and bench ``overflow`` and
+       ``word_ends`` in both configurations
+   * - G6
+     - The plan's and the interface's figures for an all-literal burst
+       (eight vectors) and the queue's fill when the flag falls (7 words)
+       did not follow from the thresholds.
+     - minor
+     - About twelve such vectors reach the threshold and about twenty are
+       coded before the first drop; the queue holds up to 8 words when the
+       flag falls and peaks at 15.5. Both documents corrected.
+     - bench ``overflow``
+   * - G7
+     - The starting utilization was not restated for the added registers in
+       the fixed outline.
+     - minor
+     - About 900 flops and 20,000 um2 more, about one point of utilization.
+     - floorplan check on the fast layout
+   * - G8
+     - The interface gave only the 108 MHz clock.
+     - minor
+     - The Ports table gives the speed grade's 125 MHz.
+     - sign-off ``bench`` at 8.0 ns on the fast configuration
+
 Weaknesses found later
 ----------------------
 

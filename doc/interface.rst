@@ -27,7 +27,7 @@ Ports
      - in
      - 1
      -
-     - capture clock, 108 MHz (9.259 ns)
+     - capture clock, 108 MHz (9.259 ns), or 125 MHz (8.0 ns) in the speed grade ``dufftown_scu_fast``
    * - ``cap_rst_n``
      - in
      - 1
@@ -325,8 +325,10 @@ after them.
 
 Staging writes one word a cycle into its SRAMs, so records longer than a word
 pile up in the entrance queue. The queue absorbs about 640 bits beyond one
-word a slot (eight all-literal vectors in a row, for example) before overflow
-starts, and then drains at the rate that shorter records leave free. The 512
+word a slot before overflow starts (about twelve all-literal vectors in a
+row from an empty queue, and with those already on their way about twenty
+are coded before the first is dropped), and then drains at the rate that
+shorter records leave free. The 512
 words of SRAM absorb the link's stalls, such as a refresh. No vector is
 dropped while neither fills, so a stream that averages one word a vector
 over a long stretch can still overflow if it holds a longer burst of large

@@ -143,13 +143,16 @@ before, so up to eight slots of at most 263 bits (16.4 words) can still arrive
 while the SRAM FIFO takes at least eight words. ``staging_accept`` falls when
 the queue holds more than 6 words (the open one included) or the SRAM FIFO has
 fewer than 24 free words, and rises again when the queue holds at most 3 words
-and 48 are free. The queue holds up to 7 words (the open one counted) when
-the flag falls, so it peaks at about 7 + 16.4 - 8, or 15.5 words of its 16.
+and 48 are free. From the fullest queue that keeps the flag high (767
+bits), the chunk that crosses the threshold and eight more of at most 263
+bits can still arrive while nine words leave, so the queue peaks at 767 +
+9 x 263 - 9 x 128 = 1,982 bits, 15.5 words of its 16.
 The head word leaves at the same edge as its entry is written again, which
 the queue's assertions check. With one word a cycle each way, a burst of all-literal records (184
-bits) grows the queue by 0.44 words a slot, so about eight such slots in a row
-are absorbed from an empty queue before overflow, and a mix that averages 128
-bits or less never fills it.
+bits) grows the queue by 0.44 words a slot, so from an empty queue about
+twelve such slots in a row take it past the threshold and, with those still
+in the pipeline, about twenty are coded before the first one is dropped. A
+mix that averages 128 bits or less never fills it.
 
 The link buffer holds four words because a read issued at one edge lands in
 the buffer two edges later. With three words in flight and one in the output
@@ -291,9 +294,13 @@ dictionary compare, the qualifier's fold and the staging fill arithmetic.
 Budgets
 ^^^^^^^
 
-A full cycle at the slow corner leaves about 6.1 ns for logic and wire.
-The tree is planned at 3.0 ns of insertion delay and 0.35 ns of skew, and
-a scan flop takes about 0.8 ns from clock to output and 0.5 ns of setup.
+A full cycle at the slow corner leaves about 5.8 ns for logic and wire.
+The tree is planned at 3.0 ns of insertion delay and 0.35 ns of skew, a
+scan flop takes about 0.8 ns from clock to output and 0.5 ns of setup, and
+the 5% derate on the part of the tree that launch and capture do not share
+costs up to 0.3 ns (0.15 ns against a port, whose reference is the mean
+arrival). Figures through the SRAMs rest on their typical-only view and are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -304,29 +311,44 @@ a scan flop takes about 0.8 ns from clock to output and 0.5 ns of setup.
      - Left for logic and wire (ns)
    * - register to register
      - 8.0
-     - 0.24 uncertainty, 0.35 skew, 0.8 clock to output, 0.5 setup
-     - 6.1
-   * - SRAM read into ``stored_word``
+     - 0.24 uncertainty, 0.35 skew, 0.3 derate, 0.8 clock to output, 0.5
+       setup
+     - 5.8
+   * - SRAM read into ``stored_word`` (estimate)
      - 4.0 (falling to rising edge)
-     - 0.24, 0.35, 0.82 macro clock to ``dout1`` (0.384 x 1.95 x 1.10),
-       0.5 setup
-     - 2.1
+     - 0.24, 0.35, 0.3, 0.1 duty-cycle distortion over the tree, 0.82 macro
+       clock to ``dout1`` (0.384 x 1.95 x 1.10), 0.5 setup
+     - 1.7
    * - state inputs ``st_``
      - 8.0 - 4.2 = 3.8
-     - 0.24, 0.5 setup, 0.18 (half the skew, register against the mean)
-     - 2.9
+     - 0.24, 0.18 (half the skew, register against the mean), 0.15 derate,
+       0.5 setup
+     - 2.7
    * - timestamp ``ts_``
      - 8.0 - 4.6 = 3.4
      - as above
-     - 2.5
+     - 2.3
+   * - ``mc_ready`` into the link's output enables
+     - 8.0 - 3.7 = 4.3
+     - as above
+     - 3.2, for a fan-out of 129 enables
    * - link outputs ``mc_``
      - 8.0 - 3.7 = 4.3
-     - 0.24, 0.18, 0.8 clock to output
-     - 3.1
-   * - scan ports of ``cap_clk``
+     - 0.24, 0.18, 0.15, 0.8 clock to output
+     - 2.9
+   * - scan ports of ``cap_clk`` in ``func``
      - 4.0 (half the period)
-     - 0.24, 0.18, 0.8 or 0.5
-     - 2.3 to 2.8
+     - 0.24, 0.18, 0.15, then 0.5 setup (inputs) or 0.8 clock to output
+       (outputs)
+     - 2.9 (inputs), 2.6 (outputs)
+   * - every port in ``shift``
+     - 20.0 (half of 40 ns)
+     - 1.2 uncertainty and the same tree terms
+     - over 17
+
+Port budgets count from the mean clock arrival at the capture domain's
+registers, which the constraints take from the tree as built
+(``at_mean_arrival``), so they follow the fast tree's own insertion delay.
 
 The SRAM read stays a half-cycle read. The macro gives ``dout1`` after the
 falling edge, and the base's read path lost its margin in 2.4 ns of buffered
@@ -338,10 +360,11 @@ instead and adds an inverter to every SRAM clock, or a falling-edge data
 register, which scan chains must then order. Neither gains anything that
 the placement does not give.
 
-Port registers stay next to their pins. Their clocks must arrive no
-earlier than the mean arrival less half the skew, or the input budget
-shrinks and hold delay cells appear on the state and timestamp paths (2.9
-ns of them on ``ts_value[47]`` in the base).
+Port registers stay next to their pins, and their clocks must arrive
+within half the skew of the mean arrival on either side. An early input
+register shrinks the input budget and draws hold delay cells onto the state
+and timestamp paths (2.9 ns of them on ``ts_value[47]`` in the base), and a
+late output register shrinks the output budget.
 
 RTL changes
 ^^^^^^^^^^^
@@ -457,8 +480,21 @@ the lane regions and the other groups of sinks, and the tree builder runs
 only below the trunk. Each window's clock gate sits beside its window and
 its branch is built from there. The SRAM clock pins are balanced with the
 registers that drive their addresses. The aims are an insertion delay under
-3.0 ns at ss, a skew under 0.35 ns and a clock-pin slew at tt of at most
-135 ps, 10% under sign-off's 150 ps.
+3.0 ns at ss, a skew under 0.35 ns and a slew of at most 135 ps at tt on
+every pin of the tree (buffers, gates and clock pins), 10% under the 150 ps
+that sign-off's clock check holds at the typical corner. The constraints
+set no slew limit of their own on clock paths, so at ss the tree is held to
+the 1.0 ns of every net, and the clock report gives its slew at every
+corner.
+
+The lane input copies, the registered set matches and the staging fields
+add about 900 flops, about 20,000 um2 with scan, so the starting
+utilization in the fixed outline rises by about one point from the base's
+55.1%. Hold at 60 ps is met by the tree's low skew on the window's
+entry-to-entry shifts, which stay on their own gate's branch, and by port
+registers near the mean arrival. The base needed hold buffers of 0.38% of
+the cell area at 40 ps and 0.55% after its ECO at 60 ps, so the 2% limit
+leaves ample room.
 
 Scan chains start and end by the scan pins on the south edge, with a port
 buffer on every head and tail, so no chain end crosses the die.
