@@ -142,7 +142,11 @@ module dufftown_scu #(
   logic [23:0]  slot_gap_count;
   logic         slot_data;
   logic         slot_trigger;
+`ifdef SCU_FAST
+  logic [159:0] lane_vector;
+`else
   logic [159:0] slot_vector;
+`endif
   logic [47:0]  slot_timestamp;
   logic         slot_pad;
 
@@ -166,7 +170,16 @@ module dufftown_scu #(
     .slot_gap_count    (slot_gap_count),
     .slot_data         (slot_data),
     .slot_trigger      (slot_trigger),
+`ifdef SCU_FAST
+    // The lanes register the port register's vector themselves, so the slot's
+    // copy has no reader in the chip and is left open.
+    /* verilator lint_off PINCONNECTEMPTY */
+    .slot_vector       (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .lane_vector       (lane_vector),
+`else
     .slot_vector       (slot_vector),
+`endif
     .slot_timestamp    (slot_timestamp),
     .slot_pad          (slot_pad),
     .vector_taken      (vector_taken),
@@ -196,13 +209,22 @@ module dufftown_scu #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     scu_coder_lane #(
+`ifdef SCU_FAST
+      .WINDOW_DEPTH       (WINDOW_DEPTH),
+      .OWN_INPUT_REGISTER (1'b1)
+`else
       .WINDOW_DEPTH (WINDOW_DEPTH)
+`endif
     ) u_lane (
       .clk         (cap_clk),
       .rst_n       (rst_n),
       .test_enable (scan_mode),
       .in_valid    (slot_data),
+`ifdef SCU_FAST
+      .in_value    (lane_vector[16*lane +: 16]),
+`else
       .in_value    (slot_vector[16*lane +: 16]),
+`endif
       .clear       (clear),
       .sweep       (sweep),
       .sweep_addr  (sweep_addr),

@@ -4,7 +4,12 @@
 // hit, else the dictionary way if the set holds the value, else the literal,
 // which is then written into the set.
 module scu_coder_lane #(
+`ifdef SCU_FAST
+  parameter int WINDOW_DEPTH = 64,
+  parameter bit OWN_INPUT_REGISTER = 1'b0
+`else
   parameter int WINDOW_DEPTH = 64
+`endif
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -39,6 +44,35 @@ module scu_coder_lane #(
   logic [7:0]              set_e3;
   logic                    dictionary_hit;
   logic                    dictionary_way;
+`ifdef SCU_FAST
+
+  // Lane input register, E1
+  // In the chip in_value is the qualifier's port register (E0), and every lane
+  // registers it here, once for each 16 window entries and once for the
+  // dictionary. No flop then drives more than 16 comparators, and the long
+  // wire from the qualifier ends at a flop. A lane tested on its own keeps
+  // OWN_INPUT_REGISTER at 0 and takes the slot's value (E1) straight through.
+  localparam int WINDOW_GROUPS = (WINDOW_DEPTH + 15) / 16;
+
+  logic [15:0] lane_value_q_window [WINDOW_GROUPS];
+  logic [15:0] lane_value_q_dictionary;
+
+  if (OWN_INPUT_REGISTER) begin : g_input_register
+    always_ff @(posedge clk) begin
+      for (int group = 0; group < WINDOW_GROUPS; group++) begin
+        lane_value_q_window[group] <= in_value;
+      end
+      lane_value_q_dictionary <= in_value;
+    end
+  end else begin : g_input_wires
+    always_comb begin
+      for (int group = 0; group < WINDOW_GROUPS; group++) begin
+        lane_value_q_window[group] = in_value;
+      end
+      lane_value_q_dictionary = in_value;
+    end
+  end
+`endif
 
   // Window, E2
   scu_mtf_window #(
@@ -49,7 +83,11 @@ module scu_coder_lane #(
     .test_enable  (test_enable),
     .clear        (clear),
     .lookup_valid (in_valid),
+`ifdef SCU_FAST
+    .lookup_value (lane_value_q_window),
+`else
     .lookup_value (in_value),
+`endif
     .hit          (hit_e2)
   );
 
@@ -60,7 +98,11 @@ module scu_coder_lane #(
     .sweep        (sweep),
     .sweep_addr   (sweep_addr),
     .lookup_valid (in_valid),
+`ifdef SCU_FAST
+    .lookup_value (lane_value_q_dictionary),
+`else
     .lookup_value (in_value),
+`endif
     .probe_value  (value_e3),
     .insert       (valid_e3 & ~window_hit_e3),
     .probe_set    (set_e3),
@@ -80,7 +122,11 @@ module scu_coder_lane #(
   end
 
   always_ff @(posedge clk) begin
+`ifdef SCU_FAST
+    value_e2 <= lane_value_q_dictionary;
+`else
     value_e2 <= in_value;
+`endif
     value_e3 <= value_e2;
   end
 

@@ -21,7 +21,11 @@ module scu_dictionary (
   logic        read_enable;
   logic [31:0] read_data;
   logic [31:0] stored_word;
+`ifdef SCU_FAST
+  logic [15:0] way0_word;
+`else
   logic [31:0] set_word;
+`endif
   logic        way0_hit;
   logic        way1_hit;
   logic        write_back;
@@ -54,6 +58,48 @@ module scu_dictionary (
     stored_word <= read_data;
   end
 
+`ifdef SCU_FAST
+  // Probe set and forwarding matches, E3
+  // The lookup's set is carried down from the read, and its compares with the
+  // write-back stages are registered a cycle early, against what each stage
+  // will hold after the edge. Stage 0's valid flag depends on the hit of the
+  // vector ahead, so only the set equality is registered and the valid flags
+  // are ANDed in during the compare cycle.
+  logic [7:0] read_set;
+  logic [2:0] stage_match;
+  logic [2:0] forward;
+
+  always_ff @(posedge clk) begin
+    read_set <= lookup_set;
+    probe_set <= read_set;
+    stage_match[0] <= read_set == (sweep ? sweep_addr : probe_set);
+    stage_match[1] <= read_set == write_set[0];
+    stage_match[2] <= read_set == write_set[1];
+  end
+
+  // Forwarding and compare, E4
+  // A write-back reaches the array two edges after it enters stage 0, so the
+  // reads of the next three cycles miss it. Both ways are compared with the
+  // read word and with every stage at once, and the youngest forwarding stage
+  // picks the result.
+  assign forward = {write_valid[2], write_valid[1], write_valid[0]} & stage_match;
+
+  always_comb begin
+    way0_hit = stored_word[15:0] == probe_value;
+    way1_hit = stored_word[31:16] == probe_value;
+    way0_word = stored_word[15:0];
+    for (int stage = 2; stage >= 0; stage--) begin
+      if (forward[stage]) begin
+        way0_hit = write_word[stage][15:0] == probe_value;
+        way1_hit = write_word[stage][31:16] == probe_value;
+        way0_word = write_word[stage][15:0];
+      end
+    end
+  end
+
+  assign hit = way0_hit | way1_hit;
+  assign hit_way = ~way0_hit;
+`else
   // Forwarding
   // A write-back reaches the array two edges after it enters stage 0, so the
   // reads of the next three cycles miss it. The youngest matching stage wins.
@@ -73,6 +119,7 @@ module scu_dictionary (
   assign way1_hit = set_word[31:16] == probe_value;
   assign hit = way0_hit | way1_hit;
   assign hit_way = ~way0_hit;
+`endif
 
   // Write-back at E4
   // The sweep shares the pipe, so the first lookups after it see the cleared sets.
@@ -96,7 +143,11 @@ module scu_dictionary (
       write_word[0] <= '0;
     end else begin
       write_set[0] <= probe_set;
+`ifdef SCU_FAST
+      write_word[0] <= {way0_word, probe_value};
+`else
       write_word[0] <= {set_word[15:0], probe_value};
+`endif
     end
     write_set[1] <= write_set[0];
     write_set[2] <= write_set[1];
@@ -107,6 +158,11 @@ module scu_dictionary (
   // A sweep never meets a lookup in flight
   /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(sweep && (insert || lookup_valid)));
+`ifdef SCU_FAST
+  // The early matches are the set compares that they replace
+  forward_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    insert |-> stage_match == {write_set[2] == probe_set, write_set[1] == probe_set, write_set[0] == probe_set});
+`endif
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -11,7 +11,11 @@ module scu_mtf_window #(
   input  logic                    test_enable,
   input  logic                    clear,
   input  logic                    lookup_valid,
+`ifdef SCU_FAST
+  input  logic [15:0]             lookup_value [(WINDOW_DEPTH + 15) / 16],
+`else
   input  logic [15:0]             lookup_value,
+`endif
   output logic [WINDOW_DEPTH-1:0] hit
 );
 
@@ -30,7 +34,12 @@ module scu_mtf_window #(
   // Compare
   always_comb begin
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
+`ifdef SCU_FAST
+      // Each group of 16 entries has its own copy of the value
+      match[i] = entry[i] == lookup_value[i / 16];
+`else
       match[i] = entry[i] == lookup_value;
+`endif
     end
   end
 
@@ -54,7 +63,11 @@ module scu_mtf_window #(
         entry[i] <= 16'(i);
       end
     end else begin
+`ifdef SCU_FAST
+      entry[0] <= lookup_value[0];
+`else
       entry[0] <= lookup_value;
+`endif
       for (int i = 1; i < WINDOW_DEPTH; i++) begin
         if (shift[i]) begin
           entry[i] <= entry[i-1];

@@ -29,6 +29,9 @@ module scu_qualifier (
   output logic         slot_data,
   output logic         slot_trigger,
   output logic [159:0] slot_vector,
+`ifdef SCU_FAST
+  output logic [159:0] lane_vector,
+`endif
   output logic [47:0]  slot_timestamp,
   output logic         slot_pad,
 
@@ -80,7 +83,22 @@ module scu_qualifier (
   assign kept = in_valid && (in_qualify || in_trigger);
   assign dropping = capture_active && !staging_accept;
   assign take = capture_active && staging_accept && kept;
+`ifdef SCU_FAST
+  // The compare is ten group equalities joined at the end, and fold is the
+  // last signal of the slot logic: each result below is built for both
+  // outcomes and fold picks one.
+  logic [9:0] group_equal;
+  logic       fold_allowed;
+
+  for (genvar group = 0; group < 10; group++) begin : g_group_equal
+    assign group_equal[group] = in_data[16*group +: 16] == last_vector[16*group +: 16];
+  end
+
+  assign fold_allowed = take && !in_trigger && last_valid;
+  assign fold = fold_allowed && (&group_equal);
+`else
   assign fold = take && !in_trigger && last_valid && (in_data == last_vector);
+`endif
   assign code = take && !fold;
   assign drop = dropping && kept;
 
@@ -91,7 +109,23 @@ module scu_qualifier (
 
   assign run_open = (run_count != 3'd0);
   assign run_full = (run_age == 3'd4);
+`ifdef SCU_FAST
+  logic       close_unfolded;
+  logic       close_folded;
+  logic [2:0] count_unfolded;
+  logic [2:0] count_folded;
+  logic [2:0] repeat_count_folded;
+
+  assign close_unfolded = run_open && (take || run_full || dropping || stop_request);
+  assign close_folded = run_open && (run_full || dropping || stop_request);
+  assign run_close = fold ? close_folded : close_unfolded;
+
+  assign count_unfolded = close_unfolded ? 3'd0 : run_count;
+  assign count_folded = close_folded ? 3'd0 : run_count + 3'd1;
+  assign repeat_count_folded = run_count + {2'd0, run_full};
+`else
   assign run_close = run_open && (code || run_full || dropping || stop_request);
+`endif
 
   // Gap and pad
   logic overflow_start;
@@ -121,17 +155,27 @@ module scu_qualifier (
       drop_count <= 24'd0;
       drop_trigger <= 1'b0;
     end else begin
+`ifdef SCU_FAST
+      // A folded vector is taken as well and finds last_valid at 1, so take
+      // stands in for code here and keeps fold out of this flag.
+      if (take) begin
+`else
       if (code) begin
+`endif
         last_valid <= 1'b1;
       end else if (drop) begin
         last_valid <= 1'b0;
       end
 
+`ifdef SCU_FAST
+      run_count <= fold ? count_folded : count_unfolded;
+`else
       if (run_close) begin
         run_count <= 3'd0;
       end else begin
         run_count <= run_count + {2'd0, fold};
       end
+`endif
 
       if (!run_open) begin
         run_age <= 3'd1;
@@ -185,7 +229,11 @@ module scu_qualifier (
   end
 
   always_ff @(posedge clk) begin
+`ifdef SCU_FAST
+    slot_repeat_count <= {13'd0, fold ? repeat_count_folded : run_count};
+`else
     slot_repeat_count <= {13'd0, run_count + {2'd0, fold && run_full}};
+`endif
     slot_gap_trigger <= drop_trigger;
     slot_gap_count <= drop_count;
     slot_trigger <= in_trigger;
@@ -194,6 +242,12 @@ module scu_qualifier (
   end
 
   assign stop_done = slot_pad;
+`ifdef SCU_FAST
+
+  // Each lane registers its own copy of the vector at E1, so the port
+  // register goes to the lanes in place of slot_vector.
+  assign lane_vector = in_data;
+`endif
 
   // A folded copy must reach a repeat record within four slots, which is
   // four of the twelve cycles allowed from E0 to staging.
