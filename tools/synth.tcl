@@ -49,14 +49,26 @@ set top dufftown_scu
 foreach parameter $parameters {
     read_rtl -parameter $parameter
 }
+
+# A speed grade names its defines, for example SYNTH_DEFINES=SCU_FAST
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) {
+        read_rtl -define $define
+    }
+}
 read_rtl -top $top -ignore_assertions {*}$sources
 link_design $top
 
 # An always-open gate would be removed, and the scan flow relies on every one
 set_dont_touch [get_cells *u_clock_gate.u_cell]
 
-# Functional constraints
-read_sdc -read_dir /opt/signoff $root/constraints/func.sdc
+# Functional constraints, the base revision's unless SYNTH_SDC names a speed
+# grade's
+set sdc $root/constraints/func.sdc
+if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} {
+    set sdc [file normalize $::env(SYNTH_SDC)]
+}
+read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $out_dir/stages
 
