@@ -221,9 +221,10 @@ held. The table gives what did not.
        remainder still carries into the word count (fill 100 or 127 with
        263 bits gives two or three words).
      - minor
-     - The staging change registers what the append needs from registers
-       only, and every precomputed field is reloaded each cycle from reset
-       state.
+     - The append computes its counts, tail and write enables from
+       registers for each possible carry and picks one with the late 7-bit
+       sum, and the shifter's fill copies reset and load exactly like the
+       fill, which an assertion checks.
      - unit ``scu_packer_staging_tb`` and bench ``overflow`` and
        ``word_ends`` in both configurations
    * - G6

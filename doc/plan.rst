@@ -394,12 +394,16 @@ slots.
        registered write-back valid flags.
    * - qualifier
      - The compare with the last vector is ten 16-bit compares joined at
-       the end, and ``fold`` selects late between run counts, ages and slot
-       fields computed for both of its values.
+       the end, and ``fold`` selects late between the run-close flag, the
+       run count and the repeat count computed for both of its values. The
+       run age does not depend on ``fold``.
    * - staging
-     - The fill arithmetic of the append is precomputed from registers, with
-       the chunk's word count and remainder registered by the packer at E7
-       beside its length.
+     - The append splits the chunk length into its word count and
+       remainder, and only the 7-bit sum of the fill and the remainder is
+       late. The queue count, the tail and every entry's write enable are
+       computed from registers for 0, 1 and 2 extra words and picked by that
+       sum's carry, and each 128-bit part of the alignment shifter has its own
+       copy of the fill register.
    * - packer, scan outputs, ports, SRAM read
      - no RTL change; placement, chains and the tree
 
