@@ -114,6 +114,11 @@ Lane k: inputs ``in_valid`` (= ``slot_data``), ``in_value`` (=
 ``slot_vector[16k+15:16k]``), ``clear``, ``sweep``, ``sweep_addr[7:0]``,
 ``test_enable`` (= ``scan_mode``); outputs registered at E4:
 ``out_valid``, ``out_code[1:0]``, ``out_payload[15:0]`` (right-aligned).
+In the speed grade the qualifier also gives ``lane_vector[159:0]``, its
+port register at E0, and each lane takes ``in_value`` from it and registers
+it at E1 itself (the lane's parameter ``OWN_INPUT_REGISTER`` is 1, and 0
+passes an E1 value straight through for a lane tested on its own).
+``slot_vector`` then has no reader.
 
 Marker: inputs ``slot_data``, ``slot_timestamp``, ``interval[15:0]``,
 ``clear``; outputs registered at E2: ``marker_valid``,
@@ -416,7 +421,8 @@ where the set matches are computed moves, one cycle earlier. For a vector
 at En are ``value_e3``, the set ``h(V)`` and one match flag for each
 write-back stage. The match of stage 0 is taken at En from the write that
 enters stage 0 at the same edge, which is the one of the vector compared
-just before ``V``, or the sweep's. Its set is known during that cycle, but
+just before ``V``. The same compare takes the sweep's address during a
+sweep, but no lookup is in flight then, so no test can reach that case. Its set is known during that cycle, but
 whether that vector misses is known only at the edge, so the flag holds the
 set equality and the registered ``write_valid[0]`` gives the rest. Stages
 1 and 2 take their matches from stages 0 and 1 as they are before the edge.

@@ -2,6 +2,11 @@
 module scu_coder_lane_tb;
 
   parameter int WINDOW_DEPTH = 48;
+`ifdef SCU_FAST
+  parameter bit OWN_INPUT_REGISTER = 1'b1;
+`else
+  localparam bit OWN_INPUT_REGISTER = 1'b0;
+`endif
 
   localparam int INDEX_WIDTH = $clog2(WINDOW_DEPTH);
   localparam int CONFLICT_SETS = 4;
@@ -22,17 +27,53 @@ module scu_coder_lane_tb;
 
   always #5 clk = ~clk;
 
+  // Lane inputs
+  // A lane with its own input register takes the value from the port register
+  // a cycle ahead of its valid flag, as in the chip. The flag, the clear and
+  // the sweep then pass a register of ours, so that the lane sees them in the
+  // same order as without it.
+  logic        lane_valid;
+  logic        lane_clear;
+  logic        lane_sweep;
+  logic [7:0]  lane_sweep_addr;
+
+  if (OWN_INPUT_REGISTER) begin : g_port_stage
+    always @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_valid <= 1'b0;
+        lane_clear <= 1'b0;
+        lane_sweep <= 1'b0;
+        lane_sweep_addr <= '0;
+      end else begin
+        lane_valid <= in_valid;
+        lane_clear <= clear;
+        lane_sweep <= sweep;
+        lane_sweep_addr <= sweep_addr;
+      end
+    end
+  end else begin : g_slot_stage
+    assign lane_valid = in_valid;
+    assign lane_clear = clear;
+    assign lane_sweep = sweep;
+    assign lane_sweep_addr = sweep_addr;
+  end
+
   scu_coder_lane #(
+`ifdef SCU_FAST
+    .WINDOW_DEPTH       (WINDOW_DEPTH),
+    .OWN_INPUT_REGISTER (OWN_INPUT_REGISTER)
+`else
     .WINDOW_DEPTH (WINDOW_DEPTH)
+`endif
   ) dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
-    .in_valid    (in_valid),
+    .in_valid    (lane_valid),
     .in_value    (in_value),
-    .clear       (clear),
-    .sweep       (sweep),
-    .sweep_addr  (sweep_addr),
+    .clear       (lane_clear),
+    .sweep       (lane_sweep),
+    .sweep_addr  (lane_sweep_addr),
     .out_valid   (out_valid),
     .out_code    (out_code),
     .out_payload (out_payload)
@@ -143,6 +184,8 @@ module scu_coder_lane_tb;
     cycle++;
     in_valid = valid;
     in_value = value;
+    clear = 1'b0;
+    sweep = 1'b0;
     if (valid) begin
       expected.push_back(model_code(value));
       vectors++;
@@ -156,7 +199,9 @@ module scu_coder_lane_tb;
   endtask
 
   // Capture-start sweep with the window clear in its first cycle
-  task automatic run_sweep();
+  // Without the idle cycle at its end, the first vector follows the sweep's
+  // last write (set 0xFF) at once, which is the closest that the lane allows.
+  task automatic run_sweep(input bit idle_after = 1'b1);
     for (int address = 0; address < 256; address++) begin
       @(posedge clk);
       #1;
@@ -171,11 +216,9 @@ module scu_coder_lane_tb;
       last_write[address] = cycle - 2;
     end
     model_clear();
-    @(posedge clk);
-    #1;
-    cycle++;
-    clear = 1'b0;
-    sweep = 1'b0;
+    if (idle_after) begin
+      drive(1'b0, 16'($urandom));
+    end
   endtask
 
   function automatic logic [15:0] in_set(logic [7:0] set);
@@ -257,6 +300,230 @@ module scu_coder_lane_tb;
     end
   endtask
 
+  // Directed cases
+  // The sets are chosen apart from the flush sets, and every case ends with
+  // an empty write-back pipe and a compare of the whole array with the model.
+  localparam logic [7:0] SET_X = 8'h5A;
+  localparam logic [7:0] SET_Y = 8'hA5;
+  localparam logic [7:0] SET_Z = 8'h3C;
+  localparam logic [7:0] FLUSH_SET = 8'hC0;
+
+  int directed_cases = 0;
+  int directed_failures = 0;
+
+  function automatic logic [15:0] fresh(logic [7:0] set);
+    logic [15:0] value;
+    value = in_set(set);
+    while (value == 16'd0 || in_window(value) || value == way0[set] || value == way1[set]) begin
+      value = in_set(set);
+    end
+    return value;
+  endfunction
+
+  function automatic logic [17:0] literal(logic [15:0] value);
+    return {2'd3, value};
+  endfunction
+
+  function automatic logic [17:0] way_hit(logic [15:0] value, logic way);
+    return {2'd2, 7'd0, way, set_of(value)};
+  endfunction
+
+  // A vector whose code the case depends on, so the model must agree
+  task automatic drive_as(input logic [15:0] value, input logic [17:0] intended);
+    drive(1'b1, value);
+    if (expected[$] !== intended) begin
+      $display("ERROR cycle %0d: the model codes %h as %h where the case needs %h", cycle, value, expected[$], intended);
+      errors++;
+    end
+  endtask
+
+  task automatic drive_literal(output logic [15:0] value, input logic [7:0] set);
+    value = fresh(set);
+    drive_as(value, literal(value));
+  endtask
+
+  // Way 0 of the set holds p and way 1 holds q
+  task automatic fill_set(input logic [7:0] set, output logic [15:0] p, output logic [15:0] q);
+    drive_literal(q, set);
+    drive_literal(p, set);
+  endtask
+
+  // Every value coded so far leaves the window, and the pipe empties
+  task automatic flush_window();
+    for (int i = 0; i < WINDOW_DEPTH; i++) begin
+      drive(1'b1, fresh(FLUSH_SET + 8'(i % 4)));
+    end
+    idle(4);
+  endtask
+
+  task automatic check_dictionary(input string name);
+    logic [31:0] word;
+    idle(8);
+    for (int set = 0; set < 256; set++) begin
+      word = dut.u_dictionary.u_sram.u_macro.mem[set];
+      if (word !== {way1[set], way0[set]}) begin
+        $display("ERROR %s: set %02h holds %h, expected %h", name, set, word, {way1[set], way0[set]});
+        errors++;
+      end
+    end
+  endtask
+
+  task automatic case_end(input string name, input int errors_before);
+    check_dictionary(name);
+    directed_cases++;
+    if (errors == errors_before) begin
+      $display("case %s: pass", name);
+    end else begin
+      $display("case %s: FAIL, %0d errors", name, errors - errors_before);
+      directed_failures++;
+    end
+  endtask
+
+  // Sets X and Y hold p, q and py, qy, and none of them is in the window
+  task automatic case_start(output int errors_before, output logic [15:0] p, output logic [15:0] q,
+                            output logic [15:0] py, output logic [15:0] qy);
+    errors_before = errors;
+    fill_set(SET_X, p, q);
+    fill_set(SET_Y, py, qy);
+    flush_window();
+    if (in_window(p) || in_window(q) || in_window(py) || in_window(qy)) begin
+      $display("ERROR cycle %0d: a prepared value is still in the window", cycle);
+      errors++;
+    end
+  endtask
+
+  task automatic forwarding_cases();
+    int          start_errors;
+    logic [15:0] p;
+    logic [15:0] q;
+    logic [15:0] py;
+    logic [15:0] qy;
+    logic [15:0] a;
+    logic [15:0] b;
+    logic [15:0] c;
+    logic [15:0] d;
+
+    // Misses of one set in consecutive cycles, each on the word of the one before
+    case_start(start_errors, p, q, py, qy);
+    drive_literal(a, SET_X);
+    drive_literal(b, SET_X);
+    drive_literal(c, SET_X);
+    case_end("three misses of one set", start_errors);
+
+    case_start(start_errors, p, q, py, qy);
+    drive_literal(a, SET_X);
+    drive_literal(b, SET_X);
+    drive_literal(c, SET_X);
+    drive_as(p, literal(p));
+    case_end("three misses of one set, then its old way 0", start_errors);
+
+    case_start(start_errors, p, q, py, qy);
+    drive_literal(a, SET_X);
+    drive_literal(b, SET_X);
+    drive_literal(c, SET_X);
+    drive_literal(d, SET_X);
+    case_end("four misses of one set", start_errors);
+
+    // The word in write-back stage 0 holds the old way 0 in way 1
+    case_start(start_errors, p, q, py, qy);
+    drive_literal(a, SET_X);
+    drive_as(p, way_hit(p, 1'b1));
+    drive_as(q, literal(q));
+    case_end("hit on way 1 of the word in stage 0", start_errors);
+
+    // Two and three cycles after the miss, with misses of other sets between
+    case_start(start_errors, p, q, py, qy);
+    drive_literal(a, SET_X);
+    drive_literal(b, SET_Y);
+    drive_as(p, way_hit(p, 1'b1));
+    case_end("same set two cycles after a miss, way 1 hit", start_errors);
+
+    case_start(start_errors, p, q, py, qy);
+    drive_literal(a, SET_X);
+    drive_literal(b, SET_Y);
+    drive_as(q, literal(q));
+    case_end("same set two cycles after a miss, old way 1 gone", start_errors);
+
+    case_start(start_errors, p, q, py, qy);
+    drive_literal(a, SET_X);
+    drive_literal(b, SET_Y);
+    drive_literal(c, SET_Z);
+    drive_as(p, way_hit(p, 1'b1));
+    case_end("same set three cycles after a miss, way 1 hit", start_errors);
+
+    case_start(start_errors, p, q, py, qy);
+    drive_literal(a, SET_X);
+    drive_literal(b, SET_Y);
+    drive_literal(c, SET_Z);
+    drive_as(q, literal(q));
+    case_end("same set three cycles after a miss, old way 1 gone", start_errors);
+
+    // Stages 1 and 2 both hold the set, and only the younger one is right
+    case_start(start_errors, p, q, py, qy);
+    drive_literal(a, SET_X);
+    drive_literal(b, SET_X);
+    drive_literal(c, SET_Y);
+    drive_as(p, literal(p));
+    case_end("two misses of one set, another set, then its old way 0", start_errors);
+
+    // Slots that write nothing but hash to the set of a write in flight. The
+    // empty slots carry values of that set, q among them, so a stage taken
+    // without its valid flag would turn the last lookup into a hit.
+    case_start(start_errors, p, q, py, qy);
+    drive_literal(a, SET_X);
+    drive(1'b0, q);
+    drive_as(q, literal(q));
+    case_end("empty slot of the same set between, old way 1 gone", start_errors);
+
+    case_start(start_errors, p, q, py, qy);
+    drive_literal(a, SET_X);
+    drive(1'b0, fresh(SET_X));
+    drive_as(p, way_hit(p, 1'b1));
+    case_end("empty slot of the same set between, way 1 hit", start_errors);
+
+    case_start(start_errors, p, q, py, qy);
+    drive_literal(a, SET_X);
+    drive(1'b0, q);
+    drive(1'b0, fresh(SET_X));
+    drive_as(q, literal(q));
+    case_end("two empty slots of the same set between, old way 1 gone", start_errors);
+
+    // A window hit carries way 0 of the word it was compared with, which a
+    // miss right behind it must not take for the set's way 0
+    case_start(start_errors, p, q, py, qy);
+    drive_literal(a, SET_X);
+    drive_literal(b, SET_X);
+    drive_as(a, {2'd1, 16'd1});
+    drive_literal(c, SET_X);
+    case_end("window hit of the same set between two misses", start_errors);
+  endtask
+
+  // The sweep's last writes are still in the pipe for the first lookups. The
+  // read port last read set 0xFF with its old contents, so a lookup that
+  // misses the cleared word finds them.
+  task automatic sweep_cases(input bit idle_after, input string name);
+    int          start_errors;
+    logic [15:0] old0 [3];
+    logic [15:0] old1 [3];
+    logic [15:0] value;
+
+    start_errors = errors;
+    for (int i = 2; i >= 0; i--) begin
+      fill_set(8'hFF - 8'(i), old0[i], old1[i]);
+    end
+    idle(4);
+    drive_as(old0[0], 18'd0);
+    idle(4);
+    run_sweep(idle_after);
+    for (int i = 0; i < 3; i++) begin
+      drive_as(old0[i], literal(old0[i]));
+    end
+    drive_as(old1[0], literal(old1[0]));
+    value = fresh(8'hFF);
+    drive_as(value, literal(value));
+    case_end(name, start_errors);
+  endtask
+
   // Output check, a fixed three cycles after the input
   always @(negedge clk) begin
     if (rst_n) begin
@@ -278,7 +545,7 @@ module scu_coder_lane_tb;
           void'(expected.pop_front());
         end
       end
-      valid_history <= {valid_history[1:0], in_valid};
+      valid_history <= {valid_history[1:0], lane_valid};
     end else begin
       valid_history <= '0;
     end
@@ -287,6 +554,12 @@ module scu_coder_lane_tb;
   initial begin
     int seed;
     logic [15:0] victim;
+    string setting;
+
+    setting = $sformatf("depth %0d", WINDOW_DEPTH);
+    if (OWN_INPUT_REGISTER) begin
+      setting = {setting, ", own input register"};
+    end
 
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
@@ -314,10 +587,13 @@ module scu_coder_lane_tb;
     for (int i = 0; i < 40; i++) begin
       drive(1'b1, 16'($urandom_range(WINDOW_DEPTH - 1)));
     end
-    idle(4);
+    idle(6);
     expected.delete();
 
     run_sweep();
+    forwarding_cases();
+    sweep_cases(1'b0, "first lookups right after a sweep");
+    sweep_cases(1'b1, "first lookups one cycle after a sweep");
     traffic(20000);
 
     // A set written just before a sweep must read as cleared right after it
@@ -349,8 +625,9 @@ module scu_coder_lane_tb;
     idle(4);
     run_sweep();
     traffic(20000);
-    idle(6);
+    check_dictionary("end of traffic");
 
+    $display("directed cases %0d, failed %0d", directed_cases, directed_failures);
     $display("vectors %0d, codes %0d %0d %0d %0d, way 1 hits %0d, replacements %0d",
              vectors, code_count[0], code_count[1], code_count[2], code_count[3],
              way1_hits, replacements);
@@ -372,9 +649,9 @@ module scu_coder_lane_tb;
     end
 
     if (errors == 0) begin
-      $display("PASS depth %0d", WINDOW_DEPTH);
+      $display("PASS %s", setting);
     end else begin
-      $error("FAIL depth %0d, %0d errors", WINDOW_DEPTH, errors);
+      $error("FAIL %s, %0d errors", setting, errors);
     end
     $finish;
   end

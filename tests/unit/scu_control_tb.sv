@@ -45,6 +45,10 @@ module scu_control_tb;
   logic         q_overflow;
   logic         marker_valid;
   logic [47:0]  marker_timestamp;
+`ifdef SCU_FAST
+  logic [159:0] lane_vector;
+  logic [159:0] lane_vector_before;
+`endif
 
   always #5 qclk = !qclk;
 
@@ -69,12 +73,27 @@ module scu_control_tb;
     .slot_data         (slot_data),
     .slot_trigger      (slot_trigger),
     .slot_vector       (slot_vector),
+`ifdef SCU_FAST
+    .lane_vector       (lane_vector),
+`endif
     .slot_timestamp    (slot_timestamp),
     .slot_pad          (slot_pad),
     .vector_taken      (vector_taken),
     .vector_dropped    (vector_dropped),
     .overflow          (q_overflow)
   );
+`ifdef SCU_FAST
+
+  // The lanes register lane_vector themselves at E1, so it must be the vector
+  // that the slot carries one edge later, in every slot
+  always @(posedge qclk) begin
+    lane_vector_before <= lane_vector;
+    #1;
+    if (qrst_n && (slot_vector !== lane_vector_before)) begin
+      fail($sformatf("slot vector %h, lane vector one edge before %h", slot_vector, lane_vector_before));
+    end
+  end
+`endif
 
   scu_marker u_marker (
     .clk              (qclk),
@@ -323,6 +342,142 @@ module scu_control_tb;
     repeat (4) @(posedge qclk);
   endtask
 
+  // Fold cycle cases
+  // A run of copies is met, one to four slots after its first copy, by one
+  // more copy, a copy with the trigger, a dropped copy or the stop. Four slots
+  // after its first copy the run closes whatever comes. Records are kept as
+  // slot * 1000 + kind * 100 + count.
+  localparam int FOLD = 0;
+  localparam int TRIGGER = 1;
+  localparam int DROP = 2;
+  localparam int STOP = 3;
+
+  int fold_cases = 0;
+  int fold_failures = 0;
+
+  function automatic int record_entry(input int slot, input int kind, input int count);
+    return slot * 1000 + kind * 100 + count;
+  endfunction
+
+  function automatic string record_text(input int records [$]);
+    string text;
+    text = "";
+    foreach (records[i]) begin
+      int slot;
+      int count;
+      slot = records[i] / 1000;
+      count = records[i] % 100;
+      case ((records[i] / 100) % 10)
+        1: begin
+          text = {text, $sformatf(" %0d:data", slot)};
+          if (count != 0) text = {text, "+trigger"};
+        end
+        2: text = {text, $sformatf(" %0d:repeat(%0d)", slot, count)};
+        3: text = {text, $sformatf(" %0d:gap(%0d)", slot, count)};
+        default: text = {text, $sformatf(" %0d:pad", slot)};
+      endcase
+    end
+    return text;
+  endfunction
+
+  task automatic record_slot(input int slot, inout int records [$]);
+    if (slot_repeat) records.push_back(record_entry(slot, 2, int'(slot_repeat_count)));
+    if (slot_gap) records.push_back(record_entry(slot, 3, int'(slot_gap_count)));
+    if (slot_data) records.push_back(record_entry(slot, 1, int'(slot_trigger)));
+    if (slot_pad) records.push_back(record_entry(slot, 4, 0));
+  endtask
+
+  task automatic fold_case(input int kind, input int age, input bit sparse);
+    string        name;
+    logic [159:0] vector;
+    int           event_slot;
+    int           stop_slot;
+    int           copies;
+    int           records [$];
+    int           wanted [$];
+    int           errors_before;
+
+    case (kind)
+      FOLD: name = "copy";
+      TRIGGER: name = "copy with trigger";
+      DROP: name = "dropped copy";
+      default: name = "stop";
+    endcase
+    name = $sformatf("%s at run age %0d", name, age);
+    if (sparse) begin
+      name = {name, " after a single copy"};
+    end
+    errors_before = errors;
+    vector = {$urandom, $urandom, $urandom, $urandom, $urandom};
+    event_slot = age + 1;
+    stop_slot = (kind == STOP) ? event_slot : event_slot + 6;
+    copies = sparse ? 1 : age;
+
+    wanted.push_back(record_entry(0, 1, 0));
+    case (kind)
+      FOLD: wanted.push_back(record_entry(age == 4 ? event_slot : 5, 2, copies + 1));
+      TRIGGER: begin
+        wanted.push_back(record_entry(event_slot, 2, copies));
+        wanted.push_back(record_entry(event_slot, 1, 1));
+      end
+      DROP: begin
+        wanted.push_back(record_entry(event_slot, 2, copies));
+        wanted.push_back(record_entry(event_slot + 1, 3, 1));
+        wanted.push_back(record_entry(event_slot + 1, 1, 0));
+      end
+      default: wanted.push_back(record_entry(event_slot, 2, copies));
+    endcase
+    wanted.push_back(record_entry(stop_slot, 4, 0));
+
+    @(posedge qclk) #2;
+    q_clear = 1'b1;
+    @(posedge qclk) #2;
+    q_clear = 1'b0;
+    repeat (2) @(posedge qclk);
+    #2;
+
+    // The port takes slot s + 1 while the slot controls act on slot s
+    for (int slot = -1; slot <= stop_slot; slot++) begin
+      if (slot >= 0) begin
+        q_capture_active = slot < stop_slot;
+        q_stop_request = slot == stop_slot;
+        staging_accept = !(kind == DROP && slot == event_slot);
+      end
+      st_valid = 1'b1;
+      st_qualify = (slot + 1 == 0) || (slot + 1 == event_slot) || (slot + 1 < event_slot && (!sparse || slot + 1 == 1))
+                   || (kind == DROP && slot + 1 == event_slot + 1);
+      st_trigger = kind == TRIGGER && slot + 1 == event_slot;
+      st_data = vector;
+      ts_value = ts_value + 48'd1;
+      @(posedge qclk) #2;
+      if (slot >= 0) record_slot(slot, records);
+    end
+    q_capture_active = 1'b0;
+    q_stop_request = 1'b0;
+    staging_accept = 1'b1;
+    st_valid = 1'b0;
+    repeat (3) @(posedge qclk);
+    #2;
+
+    fold_cases++;
+    if (records != wanted) fail($sformatf("%s: records%s, expected%s", name, record_text(records), record_text(wanted)));
+    if (errors != errors_before) begin
+      fold_failures++;
+      $display("case %s: FAIL", name);
+    end
+  endtask
+
+  task automatic fold_cycle_cases();
+    q_interval = 16'd0;
+    for (int kind = FOLD; kind <= STOP; kind++) begin
+      for (int age = 1; age <= 4; age++) begin
+        fold_case(kind, age, 1'b0);
+      end
+      fold_case(kind, 4, 1'b1);
+    end
+    $display("fold cycle cases %0d, failed %0d", fold_cases, fold_failures);
+  endtask
+
   task automatic qualifier_tests();
     foreach (pool[i]) pool[i] = {$urandom, $urandom, $urandom, $urandom, $urandom};
     pool[3] = pool[2] ^ 160'd1;
@@ -364,6 +519,8 @@ module scu_control_tb;
     while (!stop_done) @(posedge qclk) #2;
     q_stop_request = 1'b0;
     repeat (3) @(posedge qclk);
+
+    fold_cycle_cases();
 
     // Random captures with markers, overflow and stops during overflow
     for (int capture = 0; capture < 60; capture++) begin
@@ -885,7 +1042,7 @@ module scu_control_tb;
     if (cap_reset_latency > 3.0 * HCLK_PERIOD) fail("CAP_RESET took more than three hclk cycles");
 
     if (errors == 0) $display("PASS scu_control_tb");
-    else $display("FAIL scu_control_tb: %0d errors", errors);
+    else $error("FAIL scu_control_tb: %0d errors", errors);
     $finish;
   end
 

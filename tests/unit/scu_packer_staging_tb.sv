@@ -97,6 +97,7 @@ module scu_packer_staging_tb;
 
   slot_t empty_slot;
   slot_t history [5];
+  slot_t directed [$];
 
   // Expected stream
   bit      expected [$];
@@ -210,6 +211,9 @@ module scu_packer_staging_tb;
     s.gap_count = 24'($urandom);
     s.gap_trigger = 1'($urandom);
     s.trigger = 1'b0;
+    if (!in_reset && directed.size() != 0) begin
+      return directed.pop_front();
+    end
     if (in_reset || idle_left > 0) begin
       return s;
     end
@@ -289,6 +293,166 @@ module scu_packer_staging_tb;
   bit previous_stalled;
   bit [127:0] previous_data;
 
+  // Directed appends
+  // Each append is queued as a slot of an exact length behind a pad and a
+  // slot that bring the open word to the wanted fill. Lengths and fills are
+  // chosen so that the fill and the chunk's remainder carry into the next
+  // word or not, end inside a word or on its end, and close it or not.
+  int directed_fill;
+  bit appended [int];
+
+  function automatic int append_key(input int fill, input int length, input bit close);
+    return fill * 1024 + length * 2 + int'(close);
+  endfunction
+
+  // Counts of literals, dictionary ways and window indices for a payload
+  function automatic bit payload_split(input int bits, output int literals, output int ways, output int indices);
+    for (literals = 10; literals >= 0; literals--) begin
+      for (ways = 0; literals + ways <= 10; ways++) begin
+        for (indices = 0; literals + ways + indices <= 10; indices++) begin
+          if (16 * literals + 9 * ways + IW * indices == bits) begin
+            return 1'b1;
+          end
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic slot_t slot_of_length(input int length, input bit close);
+    slot_t s;
+    int    rest;
+    int    literals;
+    int    ways;
+    int    indices;
+    s = empty_slot;
+    s.code = 20'($urandom);
+    s.payload = {$urandom, $urandom, $urandom, $urandom, $urandom};
+    s.timestamp = {16'($urandom), $urandom};
+    s.repeat_count = 16'(1 + $urandom % 5);
+    s.gap_count = 24'($urandom);
+    s.gap_trigger = 1'($urandom);
+    s.pad = close;
+    rest = length - int'(close);
+    if (rest == 19) begin
+      s.repeat_record = 1'b1;
+      return s;
+    end
+    if (rest == 28) begin
+      s.gap = 1'b1;
+      return s;
+    end
+    if (rest == 0) begin
+      return s;
+    end
+    // A data record, after a gap record and before a marker where needed
+    for (int front = 0; front < 2; front++) begin
+      for (int marker = 0; marker < 2; marker++) begin
+        int data_bits;
+        data_bits = rest - 28 * front - 51 * marker;
+        if (data_bits >= 24 && payload_split(data_bits - 24, literals, ways, indices)) begin
+          s.gap = front == 1;
+          s.marker = marker == 1;
+          s.data = 1'b1;
+          s.trigger = 1'($urandom);
+          for (int k = 0; k < 10; k++) begin
+            s.code[2*k +: 2] = k < literals ? 2'd3 : k < literals + ways ? 2'd2 : k < literals + ways + indices ? 2'd1 : 2'd0;
+            s.payload[16*k +: 16] = random_payload(s.code[2*k +: 2]);
+          end
+          return s;
+        end
+      end
+    end
+    $fatal(1, "no slot of %0d bits", length);
+  endfunction
+
+  task automatic queue_slot(input int length, input bit close);
+    directed.push_back(slot_of_length(length, close));
+    directed_fill = close ? 0 : (directed_fill + length) % 128;
+  endtask
+
+  task automatic queue_append(input int fill, input int length, input bit close);
+    if (directed_fill != fill && directed_fill != 0) begin
+      queue_slot(1, 1'b1);
+    end
+    if (directed_fill != fill) begin
+      queue_slot(fill, 1'b0);
+    end
+    queue_slot(length, close);
+    for (int i = 0; i < 4; i++) begin
+      directed.push_back(empty_slot);
+    end
+  endtask
+
+  // The appends that wrote each word, named by fill, length and close
+  bit    directed_phase;
+  string word_appends [int];
+
+  task automatic label_words(input int fill, input int length, input bit close);
+    int    last;
+    string name;
+    name = $sformatf(" %0d+%0d", fill, length);
+    if (close) begin
+      name = {name, " close"};
+    end
+    last = int'((stream_bits - 1) / 128);
+    for (int w = last - (fill + length - 1) / 128; w <= last; w++) begin
+      word_appends[w] = {word_appends[w], name};
+    end
+  endtask
+
+  // Every append below must have reached staging at its fill
+  int directed_list [$];
+
+  task automatic directed_appends();
+    int fills [2] = '{100, 127};
+    int lengths [8] = '{263, 128, 128, 127, 127, 1, 20, 29};
+    bit closes [8] = '{1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 1'b1};
+    int errors_before;
+    int words_before;
+
+    errors_before = errors;
+    words_before = words_checked;
+    directed_phase = 1'b1;
+    directed_fill = int'(stream_bits % 128);
+    foreach (fills[f]) begin
+      foreach (lengths[l]) begin
+        queue_append(fills[f], lengths[l], closes[l]);
+        directed_list.push_back(append_key(fills[f], lengths[l], closes[l]));
+      end
+    end
+    // Word ends without a carry and with one, from an empty or a full remainder
+    queue_append(0, 128, 1'b0);
+    queue_append(0, 256, 1'b0);
+    queue_append(0, 1, 1'b1);
+    queue_append(100, 28, 1'b0);
+    queue_append(100, 156, 1'b0);
+    directed_list.push_back(append_key(0, 128, 1'b0));
+    directed_list.push_back(append_key(0, 256, 1'b0));
+    directed_list.push_back(append_key(0, 1, 1'b1));
+    directed_list.push_back(append_key(100, 28, 1'b0));
+    directed_list.push_back(append_key(100, 156, 1'b0));
+
+    wait (directed.size() == 0);
+    run_cycles(12);
+    directed_phase = 1'b0;
+    drain(200);
+    if (expected.size() >= 128) begin
+      $error("%0d complete words of the directed appends never left staging", expected.size() / 128);
+      errors++;
+    end
+
+    foreach (directed_list[i]) begin
+      if (!appended.exists(directed_list[i])) begin
+        $error("append of %0d bits at fill %0d (close %0d) not reached", (directed_list[i] % 1024) / 2,
+               directed_list[i] / 1024, directed_list[i] % 2);
+        errors++;
+      end
+    end
+    $display("directed appends     %0d, %0d words, %0d errors", directed_list.size(), words_checked - words_before,
+             errors - errors_before);
+  endtask
+
   // Slot pipeline: qualifier at E1, marker at E2, lanes at E4
   always @(posedge clk) begin
     slot_t s;
@@ -302,6 +466,10 @@ module scu_packer_staging_tb;
     end
     if (s.repeat_record || s.gap || s.data || s.pad) begin
       push_slot(s, length);
+      appended[append_key(phase, length, s.pad)] = 1'b1;
+      if (directed_phase) begin
+        label_words(phase, length, s.pad);
+      end
       if (length == 263) begin
         full_chunks++;
       end
@@ -364,6 +532,9 @@ module scu_packer_staging_tb;
             word[i] = expected.pop_front();
           end
           if (mc_data !== word) begin
+            if (word_appends.exists(words_checked)) begin
+              $display("word %0d holds the appends%s", words_checked, word_appends[words_checked]);
+            end
             $error("word %0d: got %h, expected %h", words_checked, mc_data, word);
             errors++;
           end
@@ -450,6 +621,10 @@ module scu_packer_staging_tb;
     @(negedge clk);
     rst_n = 1'b1;
     in_reset = 1'b0;
+
+    // Directed appends with the link always ready
+    ready_percent = 100;
+    directed_appends();
 
     // Random mix with random link stalls
     traffic = MIX;
