@@ -48,6 +48,23 @@ ROUTE_INPUTS = $(LAYOUT_SCRIPTS)/config.mk $(LAYOUT_SCRIPTS)/global_route.tcl $(
   $(LAYOUT_SCRIPTS)/clock_leaves.tcl tools/hooks/post_route.tcl
 FINISH_INPUTS = $(LAYOUT_SCRIPTS)/config.mk $(LAYOUT_SCRIPTS)/keepout.tcl
 
+# A speed grade's folder holds only the scripts that it changes, and takes the
+# others from flow/, so its stages read whichever copy it uses
+ifneq ($(LAYOUT_SCRIPTS),flow)
+layout_scripts = $(foreach script,$(1),$(firstword $(wildcard $(LAYOUT_SCRIPTS)/$(script) flow/$(script))))
+FLOORPLAN_INPUTS = $(LAYOUT_SCRIPTS)/config.mk \
+  $(call layout_scripts,floorplan.tcl scan_swap.tcl macros.tcl regions.tcl rows.tcl tapcell.tcl pdn.tcl)
+PLACE_INPUTS = $(LAYOUT_SCRIPTS)/config.mk \
+  $(call layout_scripts,port_registers.tcl post_global_place.tcl lane_cells.tcl scan_stitch.tcl pins.tcl repair.tcl \
+  pre_detail_place.tcl padding.tcl)
+CTS_INPUTS = $(LAYOUT_SCRIPTS)/config.mk $(call layout_scripts,padding.tcl post_cts.tcl)
+ROUTE_INPUTS = $(LAYOUT_SCRIPTS)/config.mk $(call layout_scripts,global_route.tcl antennas.tcl clock_leaves.tcl) \
+  tools/hooks/post_route.tcl
+FINISH_INPUTS = $(LAYOUT_SCRIPTS)/config.mk $(call layout_scripts,keepout.tcl)
+endif
+LAYOUT_PICTURE_TCL = $(firstword $(wildcard $(LAYOUT_SCRIPTS)/picture.tcl) flow/picture.tcl)
+LAYOUT_PLACE_REPORT_TCL = $(firstword $(wildcard $(LAYOUT_SCRIPTS)/place_report.tcl) flow/place_report.tcl)
+
 .PHONY: floorplan place cts grt route finish check-floorplan check-routed layout-clean
 
 floorplan: $(LAYOUT_DIR)/floorplan.def
@@ -103,8 +120,8 @@ $(eval $(call layout_def,placed,3_place))
 $(eval $(call layout_def,final,6_final))
 
 # Placed timing at both corners
-$(LAYOUT_DIR)/placed_timing.rpt: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_SCRIPTS)/place_report.tcl
-	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/place_report.tcl) RUN_LOG_NAME_STEM=3_timing \
+$(LAYOUT_DIR)/placed_timing.rpt: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_PLACE_REPORT_TCL)
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_PLACE_REPORT_TCL)) RUN_LOG_NAME_STEM=3_timing \
 	  TIMING_REPORT=$(abspath $@)
 
 # Clock tree, transition and hold buffers, after the tree and on the final layout
@@ -124,14 +141,14 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_DIR)/final.def s
 	klayout -zz -r scripts/gds_finish.py -rd input=$< -rd def_file=$(abspath $(LAYOUT_DIR)/final.def) \
 	  -rd output=$(abspath $@) > $(LAYOUT_WORK)/gds_finish.log 2>&1
 
-$(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/final.def $(LAYOUT_SCRIPTS)/picture.tcl
+$(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/final.def $(LAYOUT_PICTURE_TCL)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $<) LAYOUT_IMAGE=$(abspath $@) LAYOUT_LEFS="$(LAYOUT_LEFS)" \
-	  openroad -exit -no_splash $(LAYOUT_SCRIPTS)/picture.tcl > $(LAYOUT_WORK)/routed_picture.log 2>&1
+	  openroad -exit -no_splash $(LAYOUT_PICTURE_TCL) > $(LAYOUT_WORK)/routed_picture.log 2>&1
 
 # Picture of the placed layout
-$(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/placed.def $(LAYOUT_SCRIPTS)/picture.tcl
+$(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/placed.def $(LAYOUT_PICTURE_TCL)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $<) LAYOUT_IMAGE=$(abspath $@) LAYOUT_LEFS="$(LAYOUT_LEFS)" \
-	  openroad -exit -no_splash $(LAYOUT_SCRIPTS)/picture.tcl > $(LAYOUT_WORK)/picture.log 2>&1
+	  openroad -exit -no_splash $(LAYOUT_PICTURE_TCL) > $(LAYOUT_WORK)/picture.log 2>&1
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/floorplan.def
