@@ -71,6 +71,22 @@ check-targets:
 	test -f build/layout/final_report.txt
 	$(PYTHON) scripts/check_targets.py build/layout/final_report.txt
 
+# Fast grade, built by the layout rules above in its own folder from the
+# scripts of flow/fast. Until its own synthesis has run, the base netlist
+# stands in, since both have the same instances. The netlist and the SRAM
+# views are named by their full paths, which match none of the rules that
+# make them, so a layout target never reruns synthesis but still starts over
+# when a newer netlist arrives.
+FAST_NETLIST = $(abspath $(firstword $(wildcard build/fast/synth/$(TOP).v) build/synth/$(TOP).v))
+FAST_LAYOUT = $(MAKE) --no-print-directory LAYOUT_DIR=build/fast/layout LAYOUT_NETLIST=$(FAST_NETLIST) \
+  LAYOUT_SDC=constraints/fast/func.sdc LAYOUT_SCRIPTS=flow/fast LAYOUT_VIEWS=$(abspath build/views)
+FAST_TARGETS = fast-floorplan fast-place fast-cts fast-grt fast-check-floorplan fast-layout-clean
+
+.PHONY: $(FAST_TARGETS)
+
+$(FAST_TARGETS):
+	$(FAST_LAYOUT) $(patsubst fast-%,%,$@)
+
 # constraints and taps on the placed layout
 early: build/layout/placed.def
 	signoff run $(CONFIG) --early build/layout/placed.def --out build/signoff/early

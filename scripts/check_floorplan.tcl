@@ -651,6 +651,147 @@ foreach net [$block getNets] {
   }
 }
 
+# Lane regions, where the flow makes them
+if {[dict exists $settings LANE_REGION_DENSITY]} {
+  set reach [dict get $settings READ_REGISTER_REACH]
+  # A lane's region may come in parts, such as lane_3 and lane_3_read_0
+  set regions [dict create]
+  foreach region [$block getRegions] {
+    if {[regexp {^lane_([0-9]+)(_[a-z0-9_]+)?$} [$region getName] -> lane]} {
+      dict lappend regions $lane $region
+    }
+  }
+  set srams [dict create]
+  foreach inst $macros {
+    if {[regexp {^g_lane\\?\[([0-9]+)\\?\]\.} [$inst getName] -> lane]} {
+      dict set srams $lane $inst
+    }
+  }
+  proc inside_region {box boundaries} {
+    lassign $box x0 y0 x1 y1
+    foreach corner [list [list $x0 $y0] [list $x1 $y0] [list $x0 $y1] [list $x1 $y1]] {
+      lassign $corner x y
+      set found 0
+      foreach boundary $boundaries {
+        lassign $boundary bx0 by0 bx1 by1
+        if {$x >= $bx0 - 1e-6 && $x <= $bx1 + 1e-6 && $y >= $by0 - 1e-6 && $y <= $by1 + 1e-6} {
+          set found 1
+          break
+        }
+      }
+      if {!$found} {
+        return 0
+      }
+    }
+    return 1
+  }
+
+  # Every cell of a lane, by name or by its group, inside the lane's region.
+  # Tie cells that hold only SRAM pins belong at those pins and are left out.
+  proc ties_macro_pins {inst} {
+    if {![regexp {__conb_} [[$inst getMaster] getName]]} {
+      return 0
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] == "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {$load != $iterm && ![[[$load getInst] getMaster] isBlock]} {
+          return 0
+        }
+      }
+    }
+    return 1
+  }
+  set lane_cells [dict create]
+  set pin_ties 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [regexp {^g_lane\\?\[([0-9]+)\\?\]\.} [$inst getName] -> lane]} {
+      if {[ties_macro_pins $inst]} {
+        incr pin_ties
+      } else {
+        dict set lane_cells $lane $inst 1
+      }
+    }
+  }
+  set region_misses 0
+  set checked 0
+  foreach lane [lsort -integer [dict keys $srams]] {
+    if {![dict exists $regions $lane]} {
+      miss "lane $lane has no region lane_$lane"
+      incr region_misses
+      continue
+    }
+    set boundaries {}
+    set cells [expr {[dict exists $lane_cells $lane] ? [dict get $lane_cells $lane] : [dict create]}]
+    foreach region [dict get $regions $lane] {
+      foreach boundary [$region getBoundaries] {
+        lappend boundaries [box_of $boundary]
+      }
+      foreach group [$region getGroups] {
+        foreach inst [$group getInsts] {
+          dict set cells $inst 1
+        }
+      }
+    }
+    set outside {}
+    foreach inst [dict keys $cells] {
+      if {![inside_region [box_of [$inst getBBox]] $boundaries]} {
+        lappend outside [$inst getName]
+      }
+    }
+    incr checked [dict size $cells]
+    if {[llength $outside]} {
+      miss "lane $lane: [llength $outside] of [dict size $cells] cells outside its region, such as [lindex $outside 0]"
+      incr region_misses
+    }
+  }
+  if {$region_misses == 0} {
+    pass "[dict size $srams] lanes hold all $checked of their cells inside their regions"
+  }
+  puts "     $pin_ties tie cells at SRAM pins not counted as lane cells"
+
+  # Each read data register within reach of its bit's read pin
+  set worst 0.0
+  set worst_name ""
+  set register_misses 0
+  foreach lane [lsort -integer [dict keys $srams]] {
+    set sram [dict get $srams $lane]
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![regexp "^g_lane\\\\?\\\[$lane\\\\?\\\]\\.u_lane\\.u_dictionary\\.stored_word\\\\?\\\[(\[0-9\]+)\\\\?\\\]" [$inst getName] -> bit]} {
+        continue
+      }
+      incr found
+      set pin [$sram findITerm "dout1\[$bit\]"]
+      if {$pin == "NULL"} {
+        miss "lane $lane: [$inst getName] has no pin dout1\[$bit\] on its SRAM"
+        incr register_misses
+        continue
+      }
+      lassign [box_of [$pin getBBox]] px0 py0 px1 py1
+      lassign [box_of [$inst getBBox]] cx0 cy0 cx1 cy1
+      set distance [expr {abs(($px0 + $px1) / 2 - ($cx0 + $cx1) / 2) + abs(($py0 + $py1) / 2 - ($cy0 + $cy1) / 2)}]
+      if {$distance > $worst} {
+        set worst $distance
+        set worst_name [$inst getName]
+      }
+      if {$distance > $reach} {
+        miss [format "lane %d: %s lies %.1f um from dout1\[%d\], over %s um" $lane [$inst getName] $distance $bit $reach]
+        incr register_misses
+      }
+    }
+    if {$found != 32} {
+      miss "lane $lane: $found read data registers found, expected 32"
+      incr register_misses
+    }
+  }
+  if {$register_misses == 0} {
+    pass [format "read data registers within %s um of their read pins, the farthest %.1f um (%s)" $reach $worst $worst_name]
+  }
+}
+
 if {$misses} {
   puts "FLOORPLAN CHECK FAILED: $misses misses"
   exit 1
