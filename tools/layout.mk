@@ -53,10 +53,9 @@ FINISH_INPUTS = $(LAYOUT_SCRIPTS)/config.mk $(LAYOUT_SCRIPTS)/keepout.tcl
 ifneq ($(LAYOUT_SCRIPTS),flow)
 layout_scripts = $(foreach script,$(1),$(firstword $(wildcard $(LAYOUT_SCRIPTS)/$(script) flow/$(script))))
 FLOORPLAN_INPUTS = $(LAYOUT_SCRIPTS)/config.mk \
-  $(call layout_scripts,floorplan.tcl scan_swap.tcl macros.tcl regions.tcl rows.tcl tapcell.tcl pdn.tcl)
+  $(call layout_scripts,floorplan.tcl scan_swap.tcl macros.tcl junction.tcl tapcell.tcl pdn.tcl)
 PLACE_INPUTS = $(LAYOUT_SCRIPTS)/config.mk \
-  $(call layout_scripts,port_registers.tcl post_global_place.tcl lane_cells.tcl scan_stitch.tcl pins.tcl repair.tcl \
-  pre_detail_place.tcl padding.tcl)
+  $(call layout_scripts,port_registers.tcl post_global_place.tcl scan_stitch.tcl pins.tcl repair.tcl padding.tcl)
 CTS_INPUTS = $(LAYOUT_SCRIPTS)/config.mk $(call layout_scripts,padding.tcl post_cts.tcl)
 ROUTE_INPUTS = $(LAYOUT_SCRIPTS)/config.mk $(call layout_scripts,global_route.tcl antennas.tcl clock_leaves.tcl) \
   tools/hooks/post_route.tcl

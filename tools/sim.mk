@@ -28,8 +28,10 @@ unit-%: tests/unit/%_tb.sv $(RTL) $(SRAM_MODELS)
 
 # Four-state simulation: no control output unknown after the resets
 
-XCHECK_DIR := build/xcheck
+XCHECK_DIR ?= build/xcheck
 XCHECK_TB := tests/xcheck/scu_reset_x_tb.sv
+XCHECK_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+XCHECK_DEFINES ?=
 
 .PHONY: xcheck xcheck-rtl xcheck-netlist
 
@@ -37,20 +39,21 @@ xcheck: xcheck-rtl xcheck-netlist
 
 xcheck-rtl: $(RTL) $(XCHECK_TB) $(SRAM_MODELS)
 	mkdir -p $(XCHECK_DIR)
-	poppy sim $(CELL_MODELS) $(SRAM_MODELS) $(RTL) $(XCHECK_TB) --top scu_reset_x_tb --seed 1 \
+	poppy sim $(addprefix +define+,$(XCHECK_DEFINES)) $(CELL_MODELS) $(SRAM_MODELS) $(RTL) $(XCHECK_TB) \
+	  --top scu_reset_x_tb --seed 1 \
 	  >$(XCHECK_DIR)/rtl.log 2>&1; status=$$?; grep -v warning $(XCHECK_DIR)/rtl.log | tail -3; \
 	  test $$status -eq 0 && grep -q '^PASS' $(XCHECK_DIR)/rtl.log
 
 # The netlist runs from unknown with the kit's cell models and no delays
-xcheck-netlist: $(SYNTH_DIR)/$(TOP).v $(XCHECK_TB) $(SRAM_MODELS)
+xcheck-netlist: $(XCHECK_NETLIST) $(XCHECK_TB) $(SRAM_MODELS)
 	mkdir -p $(XCHECK_DIR)
-	poppy sim -nospecify $(CELL_MODELS) $(SRAM_MODELS) $(SYNTH_DIR)/$(TOP).v $(XCHECK_TB) --top scu_reset_x_tb --seed 1 \
+	poppy sim -nospecify $(CELL_MODELS) $(SRAM_MODELS) $(XCHECK_NETLIST) $(XCHECK_TB) --top scu_reset_x_tb --seed 1 \
 	  >$(XCHECK_DIR)/netlist.log 2>&1; status=$$?; grep -v warning $(XCHECK_DIR)/netlist.log | tail -3; \
 	  test $$status -eq 0 && grep -q '^PASS' $(XCHECK_DIR)/netlist.log
 
 # Scan shift through every chain of the routed netlist, from unknown state.
 # The flops that the chains pass through must be every scan flop there is.
-SCAN_DIR := build/scan
+SCAN_DIR ?= build/scan
 SCAN_TB := tests/scan/scu_scan_tb.sv
 SCAN_NETLIST ?= build/layout/final.v
 
@@ -65,3 +68,14 @@ scan-shift: $(SCAN_TB) $(SRAM_MODELS)
 	chained=$$(sed -n 's/^CHAIN FLOPS //p' $(SCAN_DIR)/shift.log); \
 	  present=$$(grep -cE '^ *sky130_fd_sc_hd__s(e)?df[a-z]*_[0-9]+ ' $(SCAN_NETLIST)); \
 	  echo "scan flops in the netlist $$present, on chains $$chained"; test "$$chained" -eq "$$present"
+
+# The same checks on the 125 MHz speed grade, its RTL with its define and
+# its own netlists
+.PHONY: fast-xcheck fast-scan-shift
+
+fast-xcheck:
+	$(MAKE) --no-print-directory xcheck XCHECK_DIR=build/fast/xcheck XCHECK_DEFINES=SCU_FAST \
+	  XCHECK_NETLIST=build/fast/synth/$(TOP).v
+
+fast-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_DIR=build/fast/scan SCAN_NETLIST=build/fast/layout/final.v
