@@ -71,21 +71,42 @@ check-targets:
 	test -f build/layout/final_report.txt
 	$(PYTHON) scripts/check_targets.py build/layout/final_report.txt
 
-# Fast grade, built by the layout rules above in its own folder from the
-# scripts of flow/fast. Until its own synthesis has run, the base netlist
-# stands in, since both have the same instances. The netlist and the SRAM
-# views are named by their full paths, which match none of the rules that
-# make them, so a layout target never reruns synthesis but still starts over
-# when a newer netlist arrives.
-FAST_NETLIST = $(abspath $(firstword $(wildcard build/fast/synth/$(TOP).v) build/synth/$(TOP).v))
-FAST_LAYOUT = $(MAKE) --no-print-directory LAYOUT_DIR=build/fast/layout LAYOUT_NETLIST=$(FAST_NETLIST) \
+# The 125 MHz speed grade, built by the same layout rules in its own folder
+# from the settings and scripts of flow/fast and its own netlist. The netlist
+# and the SRAM views are named by their full paths, which match none of the
+# rules that make them, so the sub-make never reruns synthesis.
+FAST_CONFIG := signoff/$(TOP)_fast.toml
+FAST_NETLIST := build/fast/synth/$(TOP).v
+FAST_LAYOUT = $(MAKE) --no-print-directory LAYOUT_DIR=build/fast/layout LAYOUT_NETLIST=$(abspath $(FAST_NETLIST)) \
   LAYOUT_SDC=constraints/fast/func.sdc LAYOUT_SCRIPTS=flow/fast LAYOUT_VIEWS=$(abspath build/views)
-FAST_TARGETS = fast-floorplan fast-place fast-cts fast-grt fast-check-floorplan fast-layout-clean
+FAST_TARGETS = fast-floorplan fast-place fast-cts fast-grt fast-route fast-finish
 
-.PHONY: $(FAST_TARGETS)
+.PHONY: $(FAST_TARGETS) fast-layout-clean fast-early fast-layout-signoff fast-check-targets fast-check-floorplan \
+  fast-check-routed
 
-$(FAST_TARGETS):
+$(FAST_TARGETS): $(FAST_NETLIST) views
 	$(FAST_LAYOUT) $(patsubst fast-%,%,$@)
+
+# Floorplan check of the placed and the routed layout. A miss passes only
+# where signoff/pending lists it under fast_floorplan_ and its first word.
+fast-check-floorplan fast-check-routed: fast-check-%: $(FAST_NETLIST) views
+	mkdir -p build/fast
+	$(FAST_LAYOUT) check-$* >build/fast/check_$*.log 2>&1; status=$$?; grep -E '^(ok|MISS|FLOOR)' build/fast/check_$*.log; \
+	  test $$status -eq 0 || $(PYTHON) scripts/open_misses.py build/fast/check_$*.log fast_floorplan
+
+fast-layout-clean:
+	$(FAST_LAYOUT) layout-clean
+
+fast-early: fast-place
+	signoff run $(FAST_CONFIG) --early build/fast/layout/placed.def --out build/signoff/fast_early
+
+fast-layout-signoff: fast-finish
+	signoff run $(FAST_CONFIG) --only placement,macros,grid,routing,constrained,slack -j $(JOBS) \
+	  --out build/signoff/fast_layout
+
+fast-check-targets:
+	test -f build/fast/layout/final_report.txt
+	$(PYTHON) scripts/check_targets.py build/fast/layout/final_report.txt
 
 # constraints and taps on the placed layout
 early: build/layout/placed.def

@@ -9,6 +9,9 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set depth [ord::microns_to_dbu 12.0]
 set density 0.5
+if {[info exists ::env(PORT_REGISTER_DENSITY)]} {
+  set density $::env(PORT_REGISTER_DENSITY)
+}
 
 set registers {}
 foreach bterm [$block getBTerms] {
@@ -49,6 +52,8 @@ foreach key [dict keys $groups] {
   }
   set height [expr {max($top - $bottom, [ord::microns_to_dbu 20.0])}]
   set width [expr {int($area / $density / $height)}]
+  # A run of a few pins still gets room for its registers' hold buffers
+  set width [expr {max($width, [ord::microns_to_dbu 30.0])}]
   set x0 [expr {[$core xMin] + $depth}]
   set y0 [expr {($top + $bottom) / 2 - $height / 2}]
   set name "st_registers_$key"

@@ -1,0 +1,176 @@
+Speed grade floorplan
+=====================
+
+The speed grade's floorplan was to give every lane one region at its
+dictionary's read edge, facing the path from the state pins, with the
+packer and marker between the lanes and staging and the link at the east
+pins, and to bring global route overflow under 1,500 (the base's was
+11,501). Each trial below was judged at global route, with the speed
+grade's netlist unless it says otherwise. No trial of this record reached
+detailed routing but the last.
+
+First arrangement: a region for every lane
+------------------------------------------
+
+Ten lanes with regions on their read edges do not fit beside a two-by-two
+staging block in the fixed outline. A column of two staging SRAMs and two
+dictionaries needs 1,928.1 um plus at least 17.9 um lost to the 6.9 um grid
+steps of the SRAM tops, more than the 1,936.6 um of core height. Four
+staging SRAMs in one column need 1,966 um. A two-by-two block (1,391.2 um
+wide) leaves room for two west columns and one row of two dictionaries
+above it, since three side by side need 1,489.3 um of the 1,457.5 um left.
+The arrangement that fits (commit e0d2077, ``flow/fast/macros.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column (x, um)
+     - Macros
+     - Lane regions
+   * - 25.3 to 505.1
+     - lanes 0 to 2, R0, tops at 463.1, 1,091.0 and 1,718.9
+     - bands of 223 to 230 um above each SRAM
+   * - 550.2 to 1,030.0
+     - lanes 3 to 6, R0, channels of 71.7 um
+     - each channel and a 127 um strip of the open field
+   * - 1,283.9 to 1,763.7
+     - lanes 7 to 9, R0, on staging slice 0
+     - as the second column
+   * - 1,808.8 to 2,491.9
+     - staging slices 1 to 3, R0, MX, MX; link channel of 114.8 um at
+       the link pins
+     -
+
+Every channel is at least 60 um and every side gap at least 25 um. Each
+lane's region holds its cells at 75 to 85% density (0.079 to 0.090 mm2 for
+about 67,500 um2 of cells), and each lane's 32 ``stored_word`` registers
+have eight small regions of their own over their ``dout1`` pins. Gates
+without a module name join the unit that holds at least 70% of their
+neighbours (``flow/fast/regions.tcl``), lane cells that the placer leaves
+outside their region are moved in before repair (``lane_cells.tcl``), and
+repair buffers standing outside a region leave its group. The scan chains
+run north and back south through a stripe each, so both ends lie 14 to 169
+um from their pins (the fabric chain's 93 and 332 um), against tails 1.9 mm
+away in the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Netlist
+     - Change
+     - Overflow
+     - Placed WNS / TNS (ns)
+   * - t1
+     - base as stand-in
+     - inclusive regions, plain majority vote
+     -
+     - -5.229 / -4,201
+   * - t2
+     - base
+     - cells standing in regions join lanes, 70% vote
+     -
+     - -3.682 / -10.3
+   * - t4
+     - base
+     - exclusive regions
+     -
+     - -3.614 / -5.2
+   * - t5
+     - base
+     - narrow gaps blocked
+     - 87,463
+     - -0.227 / -5.5
+   * - t6
+     - base
+     - slices turned to write into one shared channel
+     - 102,879
+     - -0.576 / -0.6
+   * - t8
+     - base
+     - strips to the core edge blocked, repair buffers released
+     - 103,159
+     - -0.306 / -10.2
+   * - control
+     - base
+     - t8 without lane regions
+     - 65,211
+     -
+   * - t10
+     - base
+     - core-edge blocks removed
+     - 87,105
+     - +0.151 / 0
+   * - t12
+     - speed grade
+     - t10's settings
+     - 85,607
+     - +0.474 / 0, read registers up to 220 um from their pins
+   * - t13
+     - speed grade
+     - read-register regions
+     - 131,720
+     - -0.199 / -0.26
+   * - final
+     - speed grade
+     - fabric chain pins moved
+     - 90,928
+     - +0.181 / 0
+
+The overflow comes from where the macros must stand. Three staging SRAMs
+in the east column split the staging logic over four channels joined by a
+45 um gap and a 25 um strip, staging alone had 1.80 million um of placed
+wire (0.73 million in the base), and about 60% of the overflow lay within
+200 um of that gap, up to 995% of capacity at (1,739, 1,477). The regions
+cost routing as well: the same macros without lane regions gave 65,211.
+The final run's overflow by layer was met1 20,138, met2 30,148, met3
+16,237 and met4 24,405. The floorplan check passes every item on this
+layout but the starting utilization, 56.9% against 55 +/- 1, which is the
+speed grade's larger netlist and not the floorplan.
+
+The outline cannot give ten lanes regions on their read pins and keep
+staging compact at the same time, so this arrangement was not taken
+further.
+
+Second arrangement: the base's macros
+-------------------------------------
+
+The base's macros, pins and grid route with 11,501 tracks of overflow, so
+the second arrangement keeps them and changes only what the speed grade
+needs: the chains run north and back south through a stripe each, with
+both ends by their pins (``flow/fast/pins.tcl`` and ``scan_stitch.tcl``
+from the first arrangement), and each state input register's region keeps
+more room (``PORT_REGISTER_DENSITY`` 0.3 for the base's 0.5, and at least
+30 um wide). That last change was forced: with the speed grade's netlist the
+pins of the lowest mouth split into runs of 30 and 2 registers, and the
+base's sizing gave the two an 8.8 um region that detailed placement could
+not fill (DPL-0036).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Overflow
+     - Setup after the tree (flow, ns)
+     - Hold after the tree (ns)
+   * - try2
+     - base scripts alone (the base's chains)
+     - 19,569
+     - +0.645
+     - met
+   * - try3 (second arrangement)
+     - chains by stripe, pins under them
+     - 13,618
+     - +0.578
+     - +0.061
+
+The tree was still the base's: 3.71 to 3.79 ns of latency by the tree
+builder's estimate at ss. Detailed routing of the second arrangement did
+not converge. It stopped after three starts without progress with 1,362
+violations (799 shorts, 557 spacing, mostly on met3), and extraction then
+refused the layout (RCX-0577). 968 of the violations lay within 200 um of
+(1,050, 1,000), where the middle channel of the west columns opens into the
+gap east of them, 259 of them on lane 3's window nets, and 243 lay at the
+middle mouth of the state pins on the west edge. Global routing had named
+the same place, 477% of capacity at (1,007, 1,007), in both trials.
