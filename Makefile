@@ -82,7 +82,7 @@ FAST_LAYOUT = $(MAKE) --no-print-directory LAYOUT_DIR=build/fast/layout LAYOUT_N
 FAST_TARGETS = fast-floorplan fast-place fast-cts fast-grt fast-route fast-finish
 
 .PHONY: $(FAST_TARGETS) fast-layout-clean fast-early fast-layout-signoff fast-check-targets fast-check-floorplan \
-  fast-check-routed
+  fast-check-routed fast-route-check
 
 $(FAST_TARGETS): $(FAST_NETLIST) views
 	$(FAST_LAYOUT) $(patsubst fast-%,%,$@)
@@ -93,6 +93,19 @@ fast-check-floorplan fast-check-routed: fast-check-%: $(FAST_NETLIST) views
 	mkdir -p build/fast
 	$(FAST_LAYOUT) check-$* >build/fast/check_$*.log 2>&1; status=$$?; grep -E '^(ok|MISS|FLOOR)' build/fast/check_$*.log; \
 	  test $$status -eq 0 || $(PYTHON) scripts/open_misses.py build/fast/check_$*.log fast_floorplan
+
+# The detailed router's violations on the speed grade, which stop its
+# extraction; any left pass only where signoff/pending lists them as
+# fast_route_violations
+FAST_ROUTE_REPORT := build/fast/layout/reports/sky130hd/dufftown_scu/base/5_route_drc.rpt
+
+fast-route-check: fast-route
+	test -f $(FAST_ROUTE_REPORT)
+	count=$$(grep -c 'violation type' $(FAST_ROUTE_REPORT)); echo "router violations $$count"; \
+	  if [ $$count -gt 0 ]; then \
+	    printf 'MISS violations %s left by the detailed router\nROUTE CHECK FAILED\n' $$count >build/fast/route_check.log; \
+	    $(PYTHON) scripts/open_misses.py build/fast/route_check.log fast_route; \
+	  fi
 
 fast-layout-clean:
 	$(FAST_LAYOUT) layout-clean
