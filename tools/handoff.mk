@@ -15,6 +15,12 @@ HANDOFF_PRODUCTION_ODB ?= $(HANDOFF_PRODUCTION_LAYOUT)/results/sky130hd/dufftown
 HANDOFF_PRODUCTION_CONSTRAINTS ?= build/eco/constraints
 HANDOFF_PRODUCTION_SIGNOFF ?= build/signoff/dufftown_scu_eco
 
+# 125 MHz speed grade, from its own layout, constraints and sign-off run
+HANDOFF_FAST_LAYOUT ?= build/fast/layout
+HANDOFF_FAST_ODB ?= $(HANDOFF_FAST_LAYOUT)/results/sky130hd/dufftown_scu/base/6_final.odb
+HANDOFF_FAST_CONSTRAINTS ?= constraints/fast
+HANDOFF_FAST_SIGNOFF ?= build/signoff/dufftown_scu_fast
+
 # Corners as the flow, sign-off and the kit name them
 HANDOFF_CORNERS = slow:slow:ss_100C_1v60 typ:typical:tt_025C_1v80 fast:fast:ff_n40C_1v95
 CELL_TIMING = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -23,15 +29,17 @@ SRAM_TIMING = $(abspath $(wildcard $(LAYOUT_VIEWS)/*_TT_1p8V_25C.lib))
 # The abstract writer runs in a work folder of its own, so that the layout's
 # results are only read
 HANDOFF_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath $(LAYOUT_SCRIPTS)/config.mk) \
+  DESIGN_CONFIG=$(abspath $(HANDOFF_SCRIPTS)/config.mk) \
   OPENROAD_EXE=$(LAYPNR) \
   NUM_CORES=$(HANDOFF_CORES) \
   SRAM_VIEWS=$(abspath $(LAYOUT_VIEWS)) \
   TYP_LIB_FILES="$(CELL_TIMING)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_TIMING)"
 
-.PHONY: handoff handoff-base handoff-production clock-report
+HANDOFF_SCRIPTS = $(LAYOUT_SCRIPTS)
 
-handoff: handoff-base handoff-production
+.PHONY: handoff handoff-base handoff-production handoff-fast clock-report
+
+handoff: handoff-base handoff-production handoff-fast
 
 handoff-base: HANDOFF_REVISION = base
 handoff-base: HANDOFF_LAYOUT = $(HANDOFF_BASE_LAYOUT)
@@ -49,6 +57,16 @@ handoff-production: HANDOFF_CONSTRAINTS = $(HANDOFF_PRODUCTION_CONSTRAINTS)
 handoff-production: HANDOFF_SIGNOFF = $(HANDOFF_PRODUCTION_SIGNOFF)
 handoff-production: $(addprefix $(HANDOFF_PRODUCTION_LAYOUT)/,final.gds final.v final.def) $(HANDOFF_PRODUCTION_ODB) \
   $(HANDOFF_PRODUCTION_CONSTRAINTS)/func.sdc $(HANDOFF_PRODUCTION_CONSTRAINTS)/shift.sdc scripts/clock_report.tcl
+	$(handoff_views)
+
+handoff-fast: HANDOFF_REVISION = fast
+handoff-fast: HANDOFF_LAYOUT = $(HANDOFF_FAST_LAYOUT)
+handoff-fast: HANDOFF_ODB = $(HANDOFF_FAST_ODB)
+handoff-fast: HANDOFF_CONSTRAINTS = $(HANDOFF_FAST_CONSTRAINTS)
+handoff-fast: HANDOFF_SIGNOFF = $(HANDOFF_FAST_SIGNOFF)
+handoff-fast: HANDOFF_SCRIPTS = flow/fast
+handoff-fast: $(addprefix $(HANDOFF_FAST_LAYOUT)/,final.gds final.v final.def) $(HANDOFF_FAST_ODB) \
+  $(HANDOFF_FAST_CONSTRAINTS)/func.sdc $(HANDOFF_FAST_CONSTRAINTS)/shift.sdc scripts/clock_report.tcl
 	$(handoff_views)
 
 # One revision: every timing model in a session of its own, because with
