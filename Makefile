@@ -82,7 +82,7 @@ FAST_LAYOUT = $(MAKE) --no-print-directory LAYOUT_DIR=build/fast/layout LAYOUT_N
 FAST_TARGETS = fast-floorplan fast-place fast-cts fast-grt fast-route fast-finish
 
 .PHONY: $(FAST_TARGETS) fast-layout-clean fast-early fast-layout-signoff fast-check-targets fast-check-floorplan \
-  fast-check-routed fast-route-check
+  fast-check-routed fast-route-check fast-route-verdict
 
 $(FAST_TARGETS): $(FAST_NETLIST) views
 	$(FAST_LAYOUT) $(patsubst fast-%,%,$@)
@@ -94,16 +94,29 @@ fast-check-floorplan fast-check-routed: fast-check-%: $(FAST_NETLIST) views
 	$(FAST_LAYOUT) check-$* >build/fast/check_$*.log 2>&1; status=$$?; grep -E '^(ok|MISS|FLOOR)' build/fast/check_$*.log; \
 	  test $$status -eq 0 || $(PYTHON) scripts/open_misses.py build/fast/check_$*.log fast_floorplan
 
-# The detailed router's violations on the speed grade, which stop its
-# extraction; any left pass only where signoff/pending lists them as
-# fast_route_violations
+# The detailed router's violations on the speed grade. The route stage
+# stops with an error where nets stay unrouted, so its verdict is read from
+# the router's own log and violation report, and whatever is left passes only
+# where signoff/pending lists it as fast_route_violations.
+FAST_ROUTE_LOG := build/fast/layout/logs/sky130hd/dufftown_scu/base/5_2_route.log
 FAST_ROUTE_REPORT := build/fast/layout/reports/sky130hd/dufftown_scu/base/5_route_drc.rpt
 
-fast-route-check: fast-route
-	test -f $(FAST_ROUTE_REPORT)
-	count=$$(grep -c 'violation type' $(FAST_ROUTE_REPORT)); echo "router violations $$count"; \
-	  if [ $$count -gt 0 ]; then \
-	    printf 'MISS violations %s left by the detailed router\nROUTE CHECK FAILED\n' $$count >build/fast/route_check.log; \
+fast-route-check: $(FAST_NETLIST) views
+	mkdir -p build/fast
+	$(FAST_LAYOUT) route; echo $$? >build/fast/route_status
+	$(MAKE) --no-print-directory fast-route-verdict
+
+fast-route-verdict:
+	test -f $(FAST_ROUTE_LOG) && test -f $(FAST_ROUTE_REPORT)
+	grep -q 'Elapsed time' $(FAST_ROUTE_LOG)
+	count=$$(grep -c 'violation type' $(FAST_ROUTE_REPORT)); \
+	  unrouted=$$(grep -c 'Design has unrouted nets' $(FAST_ROUTE_LOG)); \
+	  status=$$(cat build/fast/route_status 2>/dev/null || echo 0); \
+	  if [ $$status -ne 0 ] && [ $$unrouted -eq 0 ]; then echo "route stage failed, exit $$status"; exit 1; fi; \
+	  echo "router violations $$count, unrouted nets reported $$unrouted"; \
+	  if [ $$count -gt 0 ] || [ $$unrouted -gt 0 ]; then \
+	    printf 'MISS violations %s left by the detailed router, unrouted nets %s\nROUTE CHECK FAILED\n' \
+	      $$count $$unrouted >build/fast/route_check.log; \
 	    $(PYTHON) scripts/open_misses.py build/fast/route_check.log fast_route; \
 	  fi
 
@@ -130,7 +143,8 @@ ci:
 
 # Every result from a clean checkout: the base revision to GDS with its whole
 # sign-off, then the production ECO on the base's routed database with its
-# own, and the project's own checks of what sign-off does not measure
+# own, then the speed grade's layout with its own, and the project's own
+# checks of what sign-off does not measure
 signoff-power-sources: build/layout/final.def
 	$(PYTHON) scripts/power_sources.py build/layout/final.def signoff/power_sources.toml
 	git diff --exit-code signoff/power_sources.toml
@@ -143,6 +157,10 @@ signoff: finish
 	$(MAKE) eco || status=1; \
 	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_eco || status=1; \
 	$(MAKE) eco-checks equiv-eco || status=1; \
+	$(MAKE) fast-finish || status=1; \
+	signoff run $(FAST_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_fast || status=1; \
+	$(MAKE) fast-xcheck fast-scan-shift fast-check-floorplan fast-check-routed fast-check-targets fast-equiv-routed \
+	  || status=1; \
 	exit $$status
 
 # Release 1.0: sign-off's release bars on both configurations, after make
@@ -152,6 +170,7 @@ release:
 	signoff run $(CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_release || status=1; \
 	signoff run signoff/$(TOP)_eco.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_eco_release \
 	  || status=1; \
+	signoff run $(FAST_CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_fast_release || status=1; \
 	exit $$status
 
 clean:
