@@ -476,14 +476,27 @@ checks.
 Floorplan and clock tree
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-Each lane gets one placement region that faces its dictionary's read edge
-and the path from the state pins, with its ``stored_word`` beside the read
-pins. The packer and marker lie between the lanes and the staging block,
-and the link sits at the east pins. The macros are rearranged under the
-same rules (channels of at least 60 um at the top and bottom edges, 25 um
-at the sides, R0 or MX, clear of the keep-out) where that is what gives
-the lanes their regions. The aim is a global route overflow under 1,500
-before any detailed route, against 11,501 in the base.
+The aim was one placement region for each lane, facing its dictionary's
+read edge and the path from the state pins, with its ``stored_word``
+beside the read pins, the packer and marker between the lanes and the
+staging block, the link at the east pins, and a global route overflow
+under 1,500 before any detailed route, against 11,501 in the base.
+
+Ten such regions do not fit beside a two-by-two staging block in the fixed
+outline. A column of two staging SRAMs and two dictionaries needs 1,928.1
+um plus at least 17.9 um of grid steps, more than the core's 1,936.6 um,
+four staging SRAMs in a column need 1,966 um, and a two-by-two block
+leaves room for only two dictionaries above it where three need 1,489.3 um
+of the 1,457.5 um left. The arrangement that fits puts the dictionaries in
+three columns and three staging SRAMs in an east column, and it split the
+staging logic over four channels: its global route overflow was 90,928,
+and 65,211 without the regions. The speed grade therefore keeps the base's
+macros and pins. Its chains run north and back south through a stripe each
+so that both ends lie by their pins, each state input register's region
+leaves more room for the buffers of its five lane copies, and a partial
+blockage keeps the gap east of the west columns, through which every wire
+from the west pins to the east part passes, at 40% density. The run record
+``fast-floorplan`` gives the trials and their figures.
 
 ``cap_clk`` gets a pre-placed trunk of large clock buffers from its pin to
 the lane regions and the other groups of sinks, and the tree builder runs

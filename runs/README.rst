@@ -249,3 +249,63 @@ cells (macros excluded). A dash means the stage did not produce the figure.
      - 0
      - 1,022,073 / 1,022,304
      - ``release-1.0.rst``, ``excerpts/clean-bc8eb19-release.txt``
+   * - fast-probe (base layout timed at 8.0 ns)
+     - caa1fb7
+     - timing only, on sign-off's parasitics of the base
+     - -1.106
+     - -1,443
+     -
+     -
+     -
+     -
+     - ``fast-probe.rst``
+   * - fast-function (speed grade's RTL)
+     - aa1991b
+     - sign-off's function checks, all PASS
+     -
+     -
+     -
+     -
+     -
+     - 825,999 synthesized
+     - ``fast-rtl.rst``
+   * - fast-floorplan-1 (lane regions)
+     - e0d2077
+     - global route
+     - +0.181 (placed)
+     - 0
+     - -0.122 (placed)
+     - 90,928
+     -
+     -
+     - ``fast-floorplan.rst``
+   * - fast-try2 (base scripts)
+     - 95e70dd's scripts, base chains
+     - global route
+     - +0.645 (after the tree, flow)
+     - 0
+     - met
+     - 19,569
+     -
+     -
+     - ``fast-floorplan.rst``
+   * - fast-try3 (second arrangement)
+     - 95e70dd's scripts, no junction blockage
+     - detailed route, not converged
+     - +0.578 (after the tree, flow)
+     - 0
+     - +0.061
+     - 13,618
+     - 1,362
+     -
+     - ``fast-floorplan.rst``
+   * - fast-attempt3 (third arrangement, junction at 40%)
+     - 494fe2e
+     - detailed route, stopped on unrouted nets
+     - +0.474 (after the tree, flow)
+     - 0
+     - +0.070
+     - 12,746
+     - 207
+     -
+     - ``fast-floorplan.rst``

@@ -174,3 +174,52 @@ refused the layout (RCX-0577). 968 of the violations lay within 200 um of
 gap east of them, 259 of them on lane 3's window nets, and 243 lay at the
 middle mouth of the state pins on the west edge. Global routing had named
 the same place, 477% of capacity at (1,007, 1,007), in both trials.
+
+Third arrangement: the junction held to 40%
+-------------------------------------------
+
+The third arrangement (run ``fast-attempt3``, the committed ``flow/fast``
+settings, built by ``make fast-route-check``) adds a partial blockage at
+40% density over the gap east of the west columns, from the core's bottom
+to its top, for the global placer. A blockage that is both soft and partial
+is written to DEF in a form that the DEF reader rejects (ODB-0421 in the
+picture step), so it is removed after global placement, where nothing later
+reads it. At global route with the blockage kept to the end (try4) the
+overflow was 12,655.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second arrangement (try3)
+     - Third arrangement
+   * - global route overflow
+     - 13,618
+     - 12,746
+   * - setup after the tree, flow's estimate at ss
+     - +0.578 ns
+     - +0.474 ns
+   * - hold after the tree
+     - +0.061 ns
+     - +0.070 ns
+   * - violations left by the detailed router
+     - 1,362
+     - 207
+   * - route time on eight threads
+     - 18 min (rested after three starts)
+     - 57 min (20 iterations)
+
+The router still did not close. Its 207 violations (156 shorts, 50
+spacing, one minimum hole) all lie within 200 um of (1,050, 1,000), the
+same junction, and the route stage stopped on unrouted nets, so the speed
+grade has no final layout, extraction or sign-off yet. ``signoff/pending``
+lists the route as ``fast_route_violations`` and the starting utilization
+(56.93% in the fixed outline) as ``fast_floorplan_utilization``.
+``signoff run --early`` on the placement passes (lock, placement,
+exceptions, constrained, sdc), and so does the floorplan check apart from
+the utilization.
+
+Not run on any arrangement: the clock trunk (its script was being built
+on a copy of the base's placement and is not in the flow yet), detailed
+routing of the first arrangement, and sign-off's timing on extracted
+parasitics.
