@@ -181,6 +181,11 @@ foreach macro [lsort [lmap cell $macros {get_full_name $cell}]] {
 }
 lappend lines "Offset is the SRAM clock pin's arrival less the mean of its address registers."
 
+# Groups of another revision, in a file of its own
+if {[info exists ::env(CLOCK_REPORT_GROUPS)] && $::env(CLOCK_REPORT_GROUPS) ne ""} {
+  source $::env(CLOCK_REPORT_GROUPS)
+}
+
 set report [open $::env(CLOCK_REPORT_FILE) w]
 puts $report [join $lines "\n"]
 close $report
