@@ -59,6 +59,11 @@ export MACRO_PLACE_HALO = 0 0
 # the east part, so the placer keeps it at a lower density
 export POST_MACRO_PLACE_TCL = $(FAST_FLOW_DIR)/junction.tcl
 export JUNCTION_DENSITY = 40
+# The router left its last violations where lane 3's window ran from the
+# middle channel through the gap into the open band, and had more nets than
+# tracks there. The channel's east end and the band's corner by the gap keep
+# no cells, so the window stays on one side and the turn holds only wires.
+export JUNCTION_MOUTH = 940 932.3 1083.3 1015.1 1036.84 1004 1160 1090
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 

@@ -35,3 +35,15 @@ $blockage setSoft
 $blockage setMaxDensity $density
 utl::info FLW 970 [format "Gap from x %.1f to %.1f um held to %s%% density." \
   [ord::dbu_to_microns $west_block_east] [ord::dbu_to_microns $east_block_west] $density]
+
+# Boxes kept free of cells where the west columns' middle channel turns into
+# the gap (JUNCTION_MOUTH, corners in um, four numbers a box)
+if {[info exists ::env(JUNCTION_MOUTH)]} {
+  foreach {x0 y0 x1 y1} $::env(JUNCTION_MOUTH) {
+    set mouth [odb::dbBlockage_create $block [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+      [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+    # Soft, since the tap cells that come after it stand in every row
+    $mouth setSoft
+    utl::info FLW 971 "No cells from ($x0, $y0) to ($x1, $y1) um."
+  }
+}
