@@ -57,7 +57,7 @@ FLOORPLAN_INPUTS = $(LAYOUT_SCRIPTS)/config.mk \
 PLACE_INPUTS = $(LAYOUT_SCRIPTS)/config.mk \
   $(call layout_scripts,port_registers.tcl post_global_place.tcl scan_stitch.tcl pins.tcl repair.tcl padding.tcl)
 CTS_INPUTS = $(LAYOUT_SCRIPTS)/config.mk $(call layout_scripts,padding.tcl post_cts.tcl)
-ROUTE_INPUTS = $(LAYOUT_SCRIPTS)/config.mk $(call layout_scripts,global_route.tcl antennas.tcl clock_leaves.tcl) \
+ROUTE_INPUTS = $(LAYOUT_SCRIPTS)/config.mk $(call layout_scripts,global_route.tcl post_global_route.tcl antennas.tcl clock_leaves.tcl) \
   tools/hooks/post_route.tcl
 FINISH_INPUTS = $(LAYOUT_SCRIPTS)/config.mk $(call layout_scripts,keepout.tcl)
 endif
