@@ -114,7 +114,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 # Global routing still counts overflow in the macro gaps that detailed routing
 # clears, so the flow goes on past it
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+# Long nets are buffered on the global routes before the antenna repair
+export POST_GLOBAL_ROUTE_TCL = $(FAST_FLOW_DIR)/post_global_route.tcl
+export MAX_WIRE_LENGTH_UM = 1000
 export DETAILED_ROUTE_END_ITERATION = 20
 # The flow clears the repair margins before detailed routing, so the hook
 # gets its own
