@@ -62,25 +62,11 @@ set staging_height [microns [$staging_master getHeight]]
 set tightest [expr {5 * $side + 2 * $dictionary_width + 2 * $staging_width}]
 set spare_x [expr {max(0.0, floor(($core_x1 - $core_x0 - $tightest - 5 * $site_width) / 3 / $site_width) * $site_width)}]
 
-# The three gaps share it equally unless MACRO_GAP_SHARES gives each its
-# share (west to east, summing to 3).
-set shares {1 1 1}
-if {[info exists ::env(MACRO_GAP_SHARES)] && $::env(MACRO_GAP_SHARES) ne ""} {
-  set shares $::env(MACRO_GAP_SHARES)
-}
-lassign $shares share_west share_middle share_east
-if {abs($share_west + $share_middle + $share_east - 3.0) > 1e-6} {
-  utl::error FLW 917 "MACRO_GAP_SHARES $shares does not sum to 3."
-}
-set gap_west [expr {$share_west == 1 ? $spare_x : floor($spare_x * $share_west / $site_width) * $site_width}]
-set gap_middle [expr {$share_middle == 1 ? $spare_x : floor($spare_x * $share_middle / $site_width) * $site_width}]
-set gap_east [expr {$share_east == 1 ? $spare_x : floor($spare_x * $share_east / $site_width) * $site_width}]
-
 # Columns, west to east
 set west_column [on_sites [expr {$core_x0 + $side}] $core_x0 $site_width]
-set east_column [on_sites [expr {$west_column + $dictionary_width + $side + $gap_west}] $core_x0 $site_width]
-set staging_west [on_sites [expr {$east_column + $dictionary_width + $side + $gap_middle}] $core_x0 $site_width]
-set staging_east [on_sites [expr {$staging_west + $staging_width + $side + $gap_east}] $core_x0 $site_width]
+set east_column [on_sites [expr {$west_column + $dictionary_width + $side + $spare_x}] $core_x0 $site_width]
+set staging_west [on_sites [expr {$east_column + $dictionary_width + $side + $spare_x}] $core_x0 $site_width]
+set staging_east [on_sites [expr {$staging_west + $staging_width + $side + $spare_x}] $core_x0 $site_width]
 set north_row_east [on_sites [expr {$staging_west + $dictionary_width + $channel}] $core_x0 $site_width]
 
 # Dictionary rows, lanes 0 to 7 in two columns and lanes 8 and 9 in the north
