@@ -20,7 +20,7 @@ if {[file exists $drc_report]} {
 set_max_transition $::env(ROUTED_MAX_TRANSITION) [current_design]
 
 repair_routed_timing \
-  -setup_margin 0.05 \
+  -setup_margin [expr {[info exists ::env(ROUTED_SETUP_MARGIN)] ? $::env(ROUTED_SETUP_MARGIN) : 0.05}] \
   -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
