@@ -117,17 +117,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
 # Long nets are buffered on the global routes before the antenna repair
 export POST_GLOBAL_ROUTE_TCL = $(FAST_FLOW_DIR)/post_global_route.tcl
 export MAX_WIRE_LENGTH_UM = 1000
-export OFF_PATH_UM = 200
 export DETAILED_ROUTE_END_ITERATION = 20
 # The flow clears the repair margins before detailed routing, so the hook
 # gets its own
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
-# On the fourth arrangement's second route, sign-off's extraction read up
-# to 30% more transition than the flow's on the pins over the limit (1.256
-# ns for 0.972) and 0.12 ns less setup, so the repair after detailed routing
-# keeps that much in hand
-export ROUTED_MAX_TRANSITION = 0.75
-export ROUTED_SETUP_MARGIN = 0.2
+export ROUTED_MAX_TRANSITION = 1.0
 export CLOCK_LEAVES_TCL = $(FLOW_DIR)/clock_leaves.tcl
 export CLOCK_LEAF_LOAD_FF = 25
 
