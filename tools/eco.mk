@@ -2,6 +2,12 @@
 
 ECO_BASE_DIR ?= build/layout
 ECO_DIR ?= build/eco
+# The configuration whose sign-off extracts the layout before the ECO, and
+# the constraints that the ECO times against: the base's with the production
+# patch, or a speed grade's own as they are (no patch)
+ECO_CONFIG ?= signoff/$(TOP).toml
+ECO_SDC_SOURCE ?= constraints
+ECO_SDC_PATCH ?= eco/constraints.patch
 ECO_THREADS ?= 4
 ECO_RC_DIR ?= build/signoff/eco_rc
 ECO_SIGNOFF_DIR ?= build/signoff/eco_slack
@@ -93,11 +99,12 @@ eco: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/final.v
 # Production constraints: copies of the base's with the patch applied
 eco-constraints: $(ECO_DIR)/constraints/func.sdc
 
-$(ECO_DIR)/constraints/func.sdc $(ECO_DIR)/constraints/shift.sdc &: constraints/func.sdc constraints/shift.sdc eco/constraints.patch
+$(ECO_DIR)/constraints/func.sdc $(ECO_DIR)/constraints/shift.sdc &: $(ECO_SDC_SOURCE)/func.sdc $(ECO_SDC_SOURCE)/shift.sdc \
+  $(ECO_SDC_PATCH)
 	rm -rf $(ECO_DIR)/constraints
 	mkdir -p $(ECO_DIR)/constraints
-	cp constraints/func.sdc constraints/shift.sdc $(ECO_DIR)/constraints/
-	patch -d $(ECO_DIR) -p1 --no-backup-if-mismatch --forward < eco/constraints.patch
+	cp $(ECO_SDC_SOURCE)/func.sdc $(ECO_SDC_SOURCE)/shift.sdc $(ECO_DIR)/constraints/
+	$(if $(ECO_SDC_PATCH),patch -d $(ECO_DIR) -p1 --no-backup-if-mismatch --forward < $(ECO_SDC_PATCH))
 
 # The base is named by an absolute path for its DEF and a relative one for
 # its database, the opposite spelling of the layout rules, so that no ECO
@@ -108,7 +115,7 @@ ECO_BASE_ODB = $(ECO_BASE_RESULTS)/6_final.odb
 # Sign-off's own extraction of the base, one SPEF a corner
 $(ECO_RC_DIR)/parasitics/ss_100C_1v60.spef: $(ECO_BASE_DEF)
 	mkdir -p $(ECO_DIR)
-	signoff run signoff/$(TOP).toml --only parasitics -D layout=$(ECO_BASE_DIR) --out $(ECO_RC_DIR) -j 2 \
+	signoff run $(ECO_CONFIG) --only parasitics -D layout=$(ECO_BASE_DIR) --out $(ECO_RC_DIR) -j 2 \
 	  > $(ECO_DIR)/eco_rc.log 2>&1 || (tail -20 $(ECO_DIR)/eco_rc.log; false)
 	test -f $(ECO_RC_DIR)/parasitics/tt_025C_1v80.spef -a -f $(ECO_RC_DIR)/parasitics/ff_n40C_1v95.spef
 

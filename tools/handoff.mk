@@ -16,7 +16,7 @@ HANDOFF_PRODUCTION_CONSTRAINTS ?= build/eco/constraints
 HANDOFF_PRODUCTION_SIGNOFF ?= build/signoff/dufftown_scu_eco
 
 # 125 MHz speed grade, from its own layout, constraints and sign-off run
-HANDOFF_FAST_LAYOUT ?= build/fast/layout
+HANDOFF_FAST_LAYOUT ?= build/fast/eco/layout
 HANDOFF_FAST_ODB ?= $(HANDOFF_FAST_LAYOUT)/results/sky130hd/dufftown_scu/base/6_final.odb
 HANDOFF_FAST_CONSTRAINTS ?= constraints/fast
 HANDOFF_FAST_SIGNOFF ?= build/signoff/dufftown_scu_fast
@@ -65,6 +65,7 @@ handoff-fast: HANDOFF_ODB = $(HANDOFF_FAST_ODB)
 handoff-fast: HANDOFF_CONSTRAINTS = $(HANDOFF_FAST_CONSTRAINTS)
 handoff-fast: HANDOFF_SIGNOFF = $(HANDOFF_FAST_SIGNOFF)
 handoff-fast: HANDOFF_SCRIPTS = flow/fast
+handoff-fast: CLOCK_REPORT_GROUPS = $(abspath scripts/fast_clock_groups.tcl)
 handoff-fast: $(addprefix $(HANDOFF_FAST_LAYOUT)/,final.gds final.v final.def) $(HANDOFF_FAST_ODB) \
   $(HANDOFF_FAST_CONSTRAINTS)/func.sdc $(HANDOFF_FAST_CONSTRAINTS)/shift.sdc scripts/clock_report.tcl
 	$(handoff_views)
@@ -167,6 +168,8 @@ CLOCK_LAYOUT ?= $(LAYOUT_DIR)
 CLOCK_PARASITICS ?= $(HANDOFF_BASE_SIGNOFF)/parasitics
 CLOCK_SDC ?= constraints/func.sdc
 CLOCK_OUT ?= build/clock_report
+# A script that adds the speed grade's groups (each window, each SRAM) to the report
+CLOCK_REPORT_GROUPS ?=
 
 clock-report: $(CLOCK_LAYOUT)/final.def scripts/clock_report.tcl
 	$(call clock_report,$(CLOCK_LAYOUT)/final.def,$(CLOCK_PARASITICS),$(CLOCK_SDC),$(CLOCK_OUT))
@@ -177,7 +180,7 @@ rm -f $(4)/clock_*.txt
 for corner in $(CLOCK_CORNERS); do \
   CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_DEF=$(abspath $(1)) CLOCK_REPORT_LEFS="$(LAYOUT_LEFS)" \
   CLOCK_REPORT_LIBS="$(CELL_TIMING)/sky130_fd_sc_hd__$$corner.lib $(SRAM_TIMING)" \
-  CLOCK_REPORT_SPEF=$(abspath $(2))/$$corner.spef CLOCK_REPORT_SDC=$(abspath $(3)) \
+  CLOCK_REPORT_SPEF=$(abspath $(2))/$$corner.spef CLOCK_REPORT_SDC=$(abspath $(3)) CLOCK_REPORT_GROUPS=$(CLOCK_REPORT_GROUPS) \
   CLOCK_REPORT_FILE=$(abspath $(4))/clock_$$corner.txt \
     openroad -threads $(HANDOFF_CORES) -exit -no_splash scripts/clock_report.tcl > $(4)/clock_$$corner.log 2>&1 \
     || { grep -h '^Error' $(4)/clock_$$corner.log; exit 1; }; \

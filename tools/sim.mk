@@ -78,4 +78,4 @@ fast-xcheck:
 	  XCHECK_NETLIST=build/fast/synth/$(TOP).v
 
 fast-scan-shift:
-	$(MAKE) --no-print-directory scan-shift SCAN_DIR=build/fast/scan SCAN_NETLIST=build/fast/layout/final.v
+	$(MAKE) --no-print-directory scan-shift SCAN_DIR=build/fast/scan SCAN_NETLIST=build/fast/eco/layout/final.v

@@ -84,6 +84,6 @@ fast-equiv:
 	  EQUIV_STAGES=$(FAST_SYNTH_DIR)/stages EQUIV_DEFINES=SCU_FAST
 
 fast-equiv-routed:
-	test -f build/fast/layout/final.v
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=build/fast/layout/final.v EQUIV_DIR=build/fast/equiv_routed \
+	test -f build/fast/eco/layout/final.v
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=build/fast/eco/layout/final.v EQUIV_DIR=build/fast/equiv_routed \
 	  EQUIV_STAGES=$(FAST_SYNTH_DIR)/stages EQUIV_DEFINES=SCU_FAST
