@@ -123,6 +123,27 @@ fast-route-verdict:
 fast-layout-clean:
 	$(FAST_LAYOUT) layout-clean
 
+# The speed grade's last transition and setup misses are mended on its routed
+# database by the production ECO's stage (rounds on sign-off's own
+# extraction and timer), against the speed grade's constraints as they are.
+# Nets whose pins span the junction east of the west columns, where the
+# route was most crowded, wait for the crowded-spot round.
+FAST_ECO = $(FAST_LAYOUT) ECO_BASE_DIR=build/fast/layout ECO_DIR=build/fast/eco ECO_CONFIG=$(FAST_CONFIG) \
+  ECO_RC_DIR=build/signoff/fast_eco_rc ECO_SIGNOFF_DIR=build/signoff/fast_eco_slack ECO_EQUIV_DIR=build/fast/equiv_eco \
+  ECO_SDC_SOURCE=constraints/fast ECO_SDC_PATCH= ECO_SETUP_REPAIR=1 ECO_CROWDED_SPOTS="900 900 1200 1100"
+
+.PHONY: fast-eco fast-eco-slack fast-eco-checks
+fast-eco: fast-finish
+	$(FAST_ECO) eco
+
+# What the ECO changed against the routed layout, and the hold buffers of
+# both as a share of the cell area
+fast-eco-checks:
+	$(FAST_ECO) eco-checks
+
+fast-eco-slack: fast-eco
+	signoff run $(FAST_CONFIG) --only slack,electrical -j $(JOBS) --out build/signoff/fast_eco_slack
+
 fast-early: fast-place
 	signoff run $(FAST_CONFIG) --early build/fast/layout/placed.def --out build/signoff/fast_early
 
@@ -157,10 +178,10 @@ signoff: finish
 	$(MAKE) eco || status=1; \
 	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_eco || status=1; \
 	$(MAKE) eco-checks equiv-eco || status=1; \
-	$(MAKE) fast-finish || status=1; \
+	$(MAKE) fast-eco || status=1; \
 	signoff run $(FAST_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_fast || status=1; \
-	$(MAKE) fast-xcheck fast-scan-shift fast-check-floorplan fast-check-routed fast-check-targets fast-equiv-routed \
-	  || status=1; \
+	$(MAKE) fast-xcheck fast-scan-shift fast-check-floorplan fast-check-routed fast-check-targets fast-eco-checks \
+	  fast-equiv-routed || status=1; \
 	exit $$status
 
 # Release 1.0: sign-off's release bars on both configurations, after make

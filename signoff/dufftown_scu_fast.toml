@@ -5,7 +5,8 @@ design = "designs/dufftown_scu_fast.json"
 patience = 3
 
 [vars]
-layout = "build/fast/layout"
+# the routed layout after its ECO stage (make fast-eco)
+layout = "build/fast/eco/layout"
 
 [files]
 synth = "build/fast/synth/dufftown_scu.v"
