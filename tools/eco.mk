@@ -49,6 +49,10 @@ ECO_REPAIR_DESIGN ?= 0
 # pins span them (x0 y0 x1 y1 in um, 100 um round the shorts).
 ECO_CROWDED_SPOTS ?= 0 830 250 1035 940 900 1180 1120
 ECO_SLEW_MARGIN ?= 0
+# Runs of buffers on failing setup paths that carry a signal this many times
+# further than the straight distance are laid straight; 0 leaves them
+ECO_DETOUR_RATIO ?= 0
+ECO_DETOUR_ROOM ?= 10
 ECO_HOLD_MARGIN ?= 0.03
 ECO_SETUP_ARGS = -skip_remap -skip_cell_moves -skip_placing_again
 ECO_HOLD_ARGS = -hold_missed_only -skip_cell_moves -skip_placing_again
@@ -68,6 +72,8 @@ ECO_ENV = \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
   ECO_SETUP_REPAIR=$(ECO_SETUP_REPAIR) \
   ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) \
+  ECO_DETOUR_RATIO=$(ECO_DETOUR_RATIO) \
+  ECO_DETOUR_ROOM=$(ECO_DETOUR_ROOM) \
   ECO_CROWDED_SPOTS="$(ECO_CROWDED_SPOTS)" \
   ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" \
@@ -179,6 +185,7 @@ $(eval $(call eco_round,3,2))
 $(eval $(call eco_route,3))
 $(eval $(call eco_check,3))
 
+ifneq ($(strip $(ECO_CROWDED_SPOTS)),)
 # Round 4, the crowded spots: the nets still listed get a buffer half way
 # along their own routes; the router then takes the changed nets in a copy
 # where every other net is special wiring that it may not move, and their
@@ -221,6 +228,13 @@ $(ECO_RESULTS)/4_route.odb: $(ECO_RESULTS)/4_route.def
 	( time ECO_STEP=import ECO_INPUT=$(abspath $<) ECO_OUTPUT=$(abspath $@) $(ECO_RUN) ) \
 	  > $(ECO_DIR)/round_4_import.log 2>&1 || (tail -30 $(ECO_DIR)/round_4_import.log; false)
 	grep '^ECO:' $(ECO_DIR)/round_4_import.log
+else
+# With no crowded spot, every net was open to the rounds, and round 4 is
+# round 3's layout as it stands
+$(ECO_RESULTS)/4_route.odb: $(ECO_RESULTS)/3_route.odb
+	cp $(ECO_RESULTS)/3_route.def $(ECO_RESULTS)/4_route.def
+	cp $< $@
+endif
 
 $(eval $(call eco_check,4))
 
