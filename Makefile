@@ -126,11 +126,16 @@ fast-layout-clean:
 # The speed grade's last transition and setup misses are mended on its routed
 # database by the production ECO's stage (rounds on sign-off's own
 # extraction and timer), against the speed grade's constraints as they are.
-# Nets whose pins span the junction east of the west columns, where the
-# route was most crowded, wait for the crowded-spot round.
+# No crowded spot is declared: with the junction east of the west columns
+# as one, six long nets over the limit waited for the crowded-spot round,
+# whose held route then added router violations, while the rounds' own
+# incremental routes closed. The tool's own
+# setup repair was taken back on this layout (worse once timed in full), so
+# setup is mended by laying straight the runs of buffers that carry a failing
+# path out of its way and back.
 FAST_ECO = $(FAST_LAYOUT) ECO_BASE_DIR=build/fast/layout ECO_DIR=build/fast/eco ECO_CONFIG=$(FAST_CONFIG) \
   ECO_RC_DIR=build/signoff/fast_eco_rc ECO_SIGNOFF_DIR=build/signoff/fast_eco_slack ECO_EQUIV_DIR=build/fast/equiv_eco \
-  ECO_SDC_SOURCE=constraints/fast ECO_SDC_PATCH= ECO_SETUP_REPAIR=1 ECO_CROWDED_SPOTS="900 900 1200 1100"
+  ECO_SDC_SOURCE=constraints/fast ECO_SDC_PATCH= ECO_SETUP_REPAIR=0 ECO_DETOUR_RATIO=2 ECO_CROWDED_SPOTS=
 
 .PHONY: fast-eco fast-eco-slack fast-eco-checks
 fast-eco: fast-finish

@@ -245,6 +245,196 @@ proc fix_transition {block variants name slew} {
   note [format "  buffered %s half way to its loads (%.3f ns)" $name $slew]
 }
 
+# Detours on failing setup paths. A run of buffers and inverters, each
+# driving only the next, that carries a signal far out of its way and back
+# (more than ECO_DETOUR_RATIO times the distance from the run's driver to the
+# loads of its last stage, and over 500 um more) is laid out again with its
+# cells spread evenly along the straight line between those two points.
+# Cells keep their masters and connections; only their places change.
+proc single_stage {inst} {
+  if {[$inst isDoNotTouch] || ![regexp {__(buf|inv|clkbuf|clkinv|bufbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  return 1
+}
+
+proc stage_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc net_length {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    return [$wire getLength]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc straighten_detours {block ratio} {
+  set done [dict create]
+  set runs 0
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    # The instances along the path, in order
+    set insts {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst ne "NULL" && [lindex $insts end] ne $inst} {
+        lappend insts $inst
+      }
+    }
+    # Runs of single stages, each but the last driving only the next
+    set run {}
+    foreach inst [concat $insts [list NULL]] {
+      if {$inst ne "NULL" && [single_stage $inst] && ![dict exists $done [$inst getName]]} {
+        if {[llength $run]} {
+          set previous [stage_output [lindex $run end]]
+          if {$previous eq "NULL" || [llength [$previous getITerms]] != 2} {
+            set run {}
+          }
+        }
+        lappend run $inst
+        continue
+      }
+      if {[llength $run] >= 2} {
+        set first [lindex $run 0]
+        set last [lindex $run end]
+        # The run's driver, and the loads of its last stage
+        set start ""
+        foreach iterm [$first getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            foreach other [[$iterm getNet] getITerms] {
+              if {[$other isOutputSignal]} {
+                set start [lrange [$other getAvgXY] 1 2]
+              }
+            }
+          }
+        }
+        set out [stage_output $last]
+        set xs {}
+        set ys {}
+        foreach iterm [$out getITerms] {
+          if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+          }
+        }
+        if {$start ne "" && [llength $xs]} {
+          lassign $start x0 y0
+          set x1 [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+          set y1 [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+          set direct [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+          set length [net_length [stage_output $first]]
+          foreach inst [lrange $run 1 end] {
+            set length [expr {$length + [net_length [stage_output $inst]]}]
+          }
+          if {$length > $ratio * $direct && $length - $direct > [ord::microns_to_dbu 500.0]} {
+            set count [llength $run]
+            set index 0
+            set spots {}
+            foreach inst $run {
+              incr index
+              set x [expr {int($x0 + ($x1 - $x0) * $index / double($count + 1))}]
+              set y [expr {int($y0 + ($y1 - $y0) * $index / double($count + 1))}]
+              # A buffer that the repairs added beside a state input register
+              # belongs to that register's region, which would hold it there
+              set group [$inst getGroup]
+              if {$group ne "NULL"} {
+                $group removeInst $inst
+                note [format "  %s leaves the region of %s" [$inst getName] [$group getName]]
+              }
+              $inst setPlacementStatus PLACED
+              $inst setLocation $x $y
+              lappend spots $x $y
+              dict set done [$inst getName] 1
+            }
+            # Every other cell stays locked, and with the rows there full the
+            # legalizer would carry a moved cell back to wherever room is
+            # (2.3 mm on this layout), so the unfrozen cells within
+            # ECO_DETOUR_ROOM um of each new place may move aside for it
+            set room [ord::microns_to_dbu $::env(ECO_DETOUR_ROOM)]
+            set freed 0
+            foreach other [$block getInsts] {
+              if {[$other getPlacementStatus] ne "LOCKED" || [$other isDoNotTouch] || [[$other getMaster] getType] ne "CORE"} {
+                continue
+              }
+              lassign [$other getLocation] ox oy
+              foreach {x y} $spots {
+                if {abs($ox - $x) <= $room && abs($oy - $y) <= $room} {
+                  $other setPlacementStatus PLACED
+                  incr freed
+                  break
+                }
+              }
+            }
+            note [format "  %d cells within %s um of the new places may move aside" $freed $::env(ECO_DETOUR_ROOM)]
+
+            # On the routed layout the legalizer finds no room for some
+            # places within 12 rows and puts the cell back where it was, so
+            # each cell that lands far from its place tries places further
+            # along the line or a row or two off it
+            set offsets {{0 0} {60 0} {-60 0} {120 0} {-120 0} {0 -20} {0 20} {180 0} {-180 0} {240 0} {-240 0}}
+            set targets {}
+            foreach inst $run {x y} $spots {
+              lappend targets $inst $x $y 0
+            }
+            for {set attempt 0} {$attempt < [llength $offsets]} {incr attempt} {
+              detailed_placement
+              set again {}
+              foreach {inst x y tried} $targets {
+                lassign [$inst getLocation] lx ly
+                if {abs($lx - $x) + abs($ly - $y) > [ord::microns_to_dbu 50.0]} {
+                  incr tried
+                  if {$tried < [llength $offsets]} {
+                    lassign [lindex $offsets $tried] dx dy
+                    $inst setLocation [expr {$x + [ord::microns_to_dbu $dx]}] [expr {$y + [ord::microns_to_dbu $dy]}]
+                    lappend again $inst
+                  }
+                }
+                lappend next $inst $x $y $tried
+              }
+              set targets $next
+              set next {}
+              if {![llength $again]} {
+                break
+              }
+            }
+            foreach {inst x y tried} $targets {
+              lassign [$inst getLocation] lx ly
+              note [format "    %s at (%.1f, %.1f), %.0f um from its place on the line" [$inst getName] \
+                [ord::dbu_to_microns $lx] [ord::dbu_to_microns $ly] [ord::dbu_to_microns [expr {abs($lx - $x) + abs($ly - $y)}]]]
+            }
+            incr runs
+            note [format "  straightened %d stages from %s to %s: %.0f um of wire for %.0f um apart" $count \
+              [$first getName] [$last getName] [ord::dbu_to_microns $length] [ord::dbu_to_microns $direct]]
+          }
+        }
+      }
+      set run {}
+    }
+  }
+  note "Detours: $runs runs of buffers laid straight"
+}
+
 # Frozen: every register, and the clock tree's nets and cells
 proc freeze {block} {
   set_dont_touch [all_registers -cells]
@@ -341,6 +531,11 @@ if {$step eq "repair"} {
       }
     }
     note "Port buffers added: [llength $buffered_ports] ($buffered_ports)"
+
+    # Detours on the paths that miss setup at the slow corner
+    if {$::env(ECO_DETOUR_RATIO) > 0} {
+      straighten_detours $block $::env(ECO_DETOUR_RATIO)
+    }
 
     # Setup at the slow corner, by sizing and buffering only, so that the
     # logic stays as the base has it. Where sign-off already reads setup as

@@ -219,7 +219,156 @@ lists the route as ``fast_route_violations`` and the starting utilization
 exceptions, constrained, sdc), and so does the floorplan check apart from
 the utilization.
 
-Not run on any arrangement: the clock trunk (its script was being built
-on a copy of the base's placement and is not in the flow yet), detailed
-routing of the first arrangement, and sign-off's timing on extracted
-parasitics.
+Not run on the first three arrangements: the clock trunk (its script was
+being built on a copy of the base's placement and is not in the flow yet),
+detailed routing of the first arrangement, and sign-off's timing on
+extracted parasitics.
+
+Fourth arrangement: the junction's mouth kept free of cells
+-----------------------------------------------------------
+
+The third arrangement's router named its cause at each cluster of left
+violations: "more nets than tracks" at (1,034.6 to 1,047.0, 992.8 to
+1,006.7) and (1,075.1 to 1,083.6, 1,002.0 to 1,018.3), the two corners of
+the 46.5 um gap where the west columns' middle channel (932.3 to 1,004.0)
+turns north past staging slice 2 (top at 1,015.1) into the open band. The
+global routes of 227 nets crossed the gap's mouth between lane 5's SRAM and
+slice 2. Lane 3's window, whose read edge faces that channel, stood on both
+sides of the turn: of its flops, 89 lay in the channel's east end and 990 in
+the band within 600 um of the gap, so the window's own shift and broadcast
+nets ran through the mouth along with the lanes' outputs and the state
+inputs. The fourth arrangement keeps cells out of two boxes for the global
+placer (soft blockages, since the tap cells stand in every row before them):
+the channel's east end with the gap beside it, (940, 932.3) to (1,083.3,
+1,015.1), and the band's corner by the gap, (1,036.84, 1,004) to (1,160,
+1,090) (``JUNCTION_MOUTH`` in ``flow/fast/config.mk``, used by
+``flow/fast/junction.tcl``). Everything else is the third arrangement's.
+
+Three trials were judged at global route, with the overflow summed in
+100 um bins from the flow's congestion report (``junction`` is the six bins
+from (900, 900) to (1,200, 1,100)):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Overflow
+     - Junction
+     - Setup after global route repair (flow, ns)
+   * - third arrangement
+     - none
+     - 12,746
+     - 647
+     - -0.364
+   * - t4a (taken)
+     - the mouth free of cells
+     - 10,919
+     - 103
+     - +0.178
+   * - t4c
+     - the spare width of the three column gaps shared 0.5 : 1.5 : 1,
+       so that the junction's gap is 56.7 um
+     - 14,911
+     - 377
+     -
+   * - t4ac
+     - both
+     - 10,484
+     - 285
+     -
+
+The setup figures of t4c and t4ac were not read before their folders were
+removed to free disk space. t4c moved the hot spots into the west columns' gap and the north channel,
+and t4ac into the gap between lane 3 and slice 2 (235 at (1,000, 800)), so
+only the mouth was taken. The run at eight threads gave the same figures as
+t4a at five.
+
+Routed, with the same flow otherwise (run ``fast-attempt4a``, commit
+7e98812): 0 router violations, in 4 min 33 s of detailed routing and
+repair, against 57 min and 207 violations for the third arrangement.
+Sign-off's slack and electrical checks (``--only slack,electrical``) then
+failed: setup -0.979 ns at ss (83 endpoints, -23.92 ns in all), hold
++0.092 ns, and 168 pins over the 1.0 ns transition limit at ss (worst
+3.154 ns). The repair after detailed routing had undone each of its
+rounds, since re-routing its buffers cost more slack than they gained.
+
+The cause was in the nets, not the route. 45 nets over the limit had 1.4
+to 3.4 mm of wire each, mostly from buffers that the timing repairs of the
+tree and global route stages had left far from their loads: one buffer by
+the west pins at (116, 1,887) drove lane 8's input registers at (2,307 to
+2,411, 1,452 to 1,474) from a driver at (1,417, 1,466), and the worst setup
+path ran through it. The global route stage repairs design rules before its
+timing repair and not after it, so nothing bounded these nets until the
+routed repair. The speed grade now runs ``flow/fast/post_global_route.tcl``
+after the stage: nets over 1,000 um get buffers along their way, then setup
+and hold are repaired again, then the antenna repair as before. A setup
+margin of 0.2 ns for the repairs after the tree and at global route was
+tried as well (``fast-attempt4b``) and stopped at global route: it changed
+the tree's repair, the overflow rose to 14,418 and setup ended at -1.298
+ns, so it was not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - fast-attempt4a
+     - fast-attempt4c (long nets buffered, commit 7a51132)
+   * - global route overflow
+     - 10,919
+     - 10,919 before the new repair
+   * - buffers added for long nets and limits at global route
+     -
+     - 353 on 246 nets (60 long wires)
+   * - setup after the routed repair, flow's extraction
+     - -0.411 (rounds undone)
+     - +0.117 (two rounds kept)
+   * - sign-off setup at ss
+     - -0.979 ns, 83 endpoints
+     - -0.014 ns, 1 endpoint
+   * - sign-off hold at ff
+     - +0.092 ns
+     - +0.067 ns
+   * - pins over 1.0 ns transition at ss (sign-off)
+     - 168, worst 3.154 ns
+     - 12, worst 1.256 ns
+
+The last misses of ``fast-attempt4c`` came from the difference between the
+two extractions and from one buffer that still stood off its net. On the
+same layout and constraints, the flow's extraction gave 0.822 to 0.972 ns
+on the six worst pins where sign-off's gave 1.052 to 1.256 ns (up to 30%
+more), and setup +0.103 ns where sign-off's gave -0.015 ns. The one
+failing path still ran out to the buffer at (116, 1,887) and back. Three
+runs tried to take this up in the flow, each with the routed repair aiming
+at 0.75 ns and a setup margin of 0.2 ns (``ROUTED_MAX_TRANSITION``,
+``ROUTED_SETUP_MARGIN``), and with a step at global route that moves every
+buffer or inverter standing over a distance off the box of its driver and
+loads to the box's middle. None was kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (commit)
+     - Buffers moved
+     - Result
+   * - fast-attempt4d (c875421)
+     - 53, over 200 um, among them buffers of the capture reset's tree
+     - the reset's recovery missed by 1.049 ns at 444 window registers at
+       global route; stopped there
+   * - fast-attempt4e
+     - 7, over 500 um
+     - routed setup -1.245 ns by the flow's extraction, every round of the
+       routed repair undone; stopped before sign-off
+   * - fast-attempt4f
+     - none
+     - sign-off: setup -0.108 ns (2 endpoints), 33 pins over 1.0 ns at ss
+       (worst 4.834 ns on staging slice 2's ``csb0``)
+
+Each change reshuffled the routed result more than it mended: the routed
+setup before repair ranged from -1.245 to -1.921 ns over these runs, and
+the flow's repair on its own extraction does not converge to sign-off's.
+The flow was therefore set back to ``fast-attempt4c``'s settings (commit
+a113c29), whose layout is the speed grade's routed database, and its last
+misses are mended by the production ECO's stage on that database, which
+works in rounds on sign-off's own extraction and timer (``make fast-eco``,
+``runs/fast-eco.rst``).
