@@ -260,6 +260,14 @@ $(ECO_LAYOUT)/final.gds: $(ECO_RESULTS)/6_final.gds $(ECO_LAYOUT)/final.def scri
 	klayout -zz -r scripts/gds_finish.py -rd input=$(abspath $<) -rd def_file=$(abspath $(ECO_LAYOUT)/final.def) \
 	  -rd output=$(abspath $@) > $(ECO_DIR)/gds_finish.log 2>&1 || (tail -20 $(ECO_DIR)/gds_finish.log; false)
 
+# Picture of the layout after the ECO, as the flow draws the routed layout
+.PHONY: eco-picture
+eco-picture: $(ECO_LAYOUT)/routed.png
+
+$(ECO_LAYOUT)/routed.png: $(ECO_LAYOUT)/final.def $(LAYOUT_PICTURE_TCL)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $<) LAYOUT_IMAGE=$(abspath $@) LAYOUT_LEFS="$(LAYOUT_LEFS)" \
+	  openroad -exit -no_splash $(LAYOUT_PICTURE_TCL) > $(ECO_DIR)/routed_picture.log 2>&1
+
 # The project's own checks of the ECO against its base
 eco-checks:
 	test -f $(ECO_BASE_DEF) -a -f $(ECO_LAYOUT)/final.def
