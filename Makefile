@@ -139,7 +139,7 @@ FAST_ECO = $(FAST_LAYOUT) ECO_BASE_DIR=build/fast/layout ECO_DIR=build/fast/eco 
 
 .PHONY: fast-eco fast-eco-slack fast-eco-checks
 fast-eco: fast-finish
-	$(FAST_ECO) eco
+	$(FAST_ECO) eco eco-picture
 
 # What the ECO changed against the routed layout, and the hold buffers of
 # both as a share of the cell area
