@@ -29,3 +29,18 @@ dufftown_scu_eco,setup_slack_ns,0.008521
 dufftown_scu_eco,synth_cells,69147
 dufftown_scu_eco,timed_endpoints,101874
 dufftown_scu_eco,wire_length_um,4.96788e+06
+dufftown_scu_fast,bench_cycles,6880
+dufftown_scu_fast,bench_vectors_per_kcycle,1000
+dufftown_scu_fast,cell_area_um2,1.08605e+06
+dufftown_scu_fast,core_area_um2,4.87476e+06
+dufftown_scu_fast,die_area_um2,4.92364e+06
+dufftown_scu_fast,excepted_endpoints,21678
+dufftown_scu_fast,exceptions,16
+dufftown_scu_fast,hold_slack_ns,0.063408
+dufftown_scu_fast,max_delays_ns,28
+dufftown_scu_fast,period_ns,8
+dufftown_scu_fast,power_mw,463.083
+dufftown_scu_fast,setup_slack_ns,0.069564
+dufftown_scu_fast,synth_cells,71232
+dufftown_scu_fast,timed_endpoints,105009
+dufftown_scu_fast,wire_length_um,4.95092e+06
