@@ -48,3 +48,15 @@ utilization of 55.1%:
 The macros fit this outline with their channels (25 um at every side, at
 least 60 um at top and bottom edges, 110 um link channel), as the floorplan
 check shows on every placed and routed layout since commit 5854909.
+
+Speed grade
+-----------
+
+The speed grade's RTL (the code under ``SCU_FAST``) is frozen at commit
+27e0f6c, after its first full pass: sign-off's whole run on its layout
+after the ECO gives SIGNOFF PASS (run ``fast-record``, 29 checks passed,
+``record`` writing the figures), with the bench, coverage, mutants,
+equivalence, ``rtl`` and ``gatesim`` on that RTL and its netlist. No RTL
+file changed between that commit and the pass; every change since was in
+the flow, the ECO and the records. A later change to the speed grade's RTL
+needs a reason from a report, a review or a failing test, as for the base.
