@@ -339,6 +339,89 @@ frozen, but they are measured again on the production layout's own
 extraction. The count of cells that the ECO changed is in the production sign-off's
 frozen check, which the hand-off's ``signoff.txt`` lists.
 
+Speed grade
+-----------
+
+The speed grade ``dufftown_scu_fast`` runs ``cap_clk`` at 125 MHz (8.0 ns)
+under the production rules (60 ps of hold uncertainty, 1.0 ns transition).
+Its ports, pin places, outline, keep-out, grid, SRAMs, fabric and scan
+clocks, port budgets in ns and function are the base's. It is a layout of
+its own: different standard cells and registers (its RTL is selected by
+the define ``SCU_FAST``; about 770 more registers), a clock tree of its own,
+and an ECO on its routed database that buffers, sizes and moves cells but
+changes no register (``runs/fast-eco.rst``). Its constraints are
+``constraints/fast/``, its sign-off configuration
+``signoff/dufftown_scu_fast.toml`` and its views ``build/handoff/fast``
+(``make handoff-fast``).
+
+The chip must balance to the speed grade's own mean arrivals, which are
+about 0.42 ns later than the base's at the slow corner. The figures come
+from ``make clock-report`` on the speed grade's layout after its ECO (final
+DEF with SHA-256 ``69dfb45eba32…``, commit 6caa484) with the parasitics of
+its whole sign-off run ``fast-whole``, whose mean ``cap_clk`` arrival at ss
+(5.164 ns) and skew (0.660 ns) they match:
+
+.. list-table:: Insertion delay and skew, speed grade (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Min
+     - Mean
+     - Max
+     - Skew
+   * - ``cap_clk``
+     - ss_100C_1v60
+     - 18,713
+     - 4.921
+     - 5.164
+     - 5.581
+     - 0.660
+   * - ``cap_clk``
+     - tt_025C_1v80
+     - 18,713
+     - 2.731
+     - 2.878
+     - 3.109
+     - 0.377
+   * - ``cap_clk``
+     - ff_n40C_1v95
+     - 18,713
+     - 1.765
+     - 1.870
+     - 1.993
+     - 0.228
+   * - ``hclk``
+     - ss_100C_1v60
+     - 173
+     - 0.712
+     - 0.716
+     - 0.719
+     - 0.007
+   * - ``hclk``
+     - tt_025C_1v80
+     - 173
+     - 0.405
+     - 0.408
+     - 0.410
+     - 0.005
+   * - ``hclk``
+     - ff_n40C_1v95
+     - 173
+     - 0.274
+     - 0.276
+     - 0.278
+     - 0.003
+
+The ten windows' means at the slow corner lie between 5.031 and 5.385 ns,
+each with 0.022 to 0.111 ns of skew of its own, and the SRAM clock pins
+arrive between 0.286 ns before (lane 5's write port) and 0.277 ns after
+(lane 8's write port) the mean of their address registers. What differs
+from the base for the chip: the mean ``cap_clk`` arrival (5.164 against
+4.740 ns at ss), the timing models at 8.0 ns, the pins' transition limit
+of 1.0 ns, and the power on the workload (463.1 mW at tt against 405.5 mW).
+
 Views
 -----
 

@@ -309,3 +309,74 @@ cells (macros excluded). A dash means the stage did not produce the figure.
      - 207
      -
      - ``fast-floorplan.rst``
+   * - fast-attempt4a (fourth arrangement, junction mouth free)
+     - 7e98812
+     - routed, then sign-off's slack and electrical
+     - -0.979 (sign-off)
+     - -23.92
+     - +0.092
+     - 10,919
+     - 0
+     -
+     - ``fast-floorplan.rst``
+   * - fast-attempt4b (setup margin 0.2 ns)
+     - after 7a51132, not committed
+     - global route; stopped
+     - -1.298 (flow, global route)
+     -
+     -
+     - 14,418
+     -
+     -
+     - ``fast-floorplan.rst``
+   * - fast-attempt4c (long nets buffered at global route)
+     - 7a51132 (settings as in a113c29)
+     - GDS, then sign-off's slack and electrical (run fast-se4c)
+     - -0.014 (sign-off)
+     - -0.014
+     - +0.067
+     - 10,919
+     - 0
+     -
+     - ``fast-floorplan.rst``
+   * - fast-attempt4d to 4f (buffers moved, tighter routed repair)
+     - c875421 and trials
+     - global route to sign-off's slack and electrical; none kept
+     - -1.049 to -0.108
+     -
+     -
+     - 10,919
+     - 0
+     -
+     - ``fast-floorplan.rst``
+   * - fast-eco (speed grade's ECO on fast-attempt4c), fast-eco-slack
+     - 6caa484
+     - ECO to GDS, sign-off's slack and electrical PASS
+     - +0.070 (sign-off)
+     - 0
+     - +0.063
+     -
+     - 0
+     - 1,086,050
+     - ``fast-eco.rst``
+   * - fast-whole (whole sign-off of the layout after the ECO)
+     - 6caa484's layout
+     - whole sign-off: 29 checks pass, ``record`` had no row yet
+     - +0.070
+     - 0
+     - +0.063
+     -
+     - 0
+     - 1,086,100
+     - ``release-1.1.rst``
+   * - clean11-fast (clean clone, ``make fast-eco``)
+     - 6caa484
+     - synthesis to the ECO's GDS; netlist, routed DEF and final DEF the
+       same byte for byte as the working tree's
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release-1.1.rst``

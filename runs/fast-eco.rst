@@ -56,3 +56,63 @@ The flow itself still adds such buffers to the regions; the next layout
 of the speed grade should take buffers out of the port registers' regions
 after placement. That is not done here, because any change before routing
 reshuffles the routed result (``runs/fast-floorplan.rst``).
+
+Crowded spots
+-------------
+
+The production ECO leaves nets whose pins span a crowded spot to a fourth
+round, which buffers them half way along their own routes and routes the
+joins in a copy where every other net is held. With the junction east of
+the west columns as the speed grade's spot (first as the box (900, 900) to
+(1,200, 1,100), then (1,030, 990) to (1,090, 1,030)), six or seven long
+nets from the west pins spanned it; the held route of the fourth round left
+55 to 60 violations in the copy, and the spliced layout had 18 to 21 router
+violations against 13 before the step (those 13 are among cells and
+supplies, as in the routed layout). The speed grade therefore sets no
+crowded spot: every net is open to the rounds, and round 4 is round 3's
+layout as it stands.
+
+Result
+------
+
+Run ``fast-eco`` (commit 6caa484, ``make fast-eco`` on the routed layout of
+``fast-attempt4c``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - What it did
+   * - 1
+     - sign-off's list at ss: 13 pins over 1.0 ns on 9 nets; 6 nets
+       buffered half way to their loads, 3 drivers sized up; two runs of
+       buffers laid straight (ten stages of ``in_data[136]``, 6,176 um of
+       wire for 957 um; four stages from ``rebuffer23956`` at the junction,
+       2,754 um for 730 um); 6 cells added, 3 resized, 80 moved; 185 nets
+       routed again with 0 router violations and 0 antenna violations
+   * - 2 and 3
+     - no net over 1.0 ns in the extraction with sign-off's slow-corner
+       rules; nothing changed
+   * - final
+     - flow extraction: setup +0.056 ns at ss, hold +0.101 ns at ff,
+       worst transition 0.983 ns
+
+The ECO's own checks (``make fast-eco-checks``) pass: 94 cells changed
+(11 added, 3 resized, 80 moved; 0.10% of the routed layout's, limit 4%),
+no flop or clock gate added, removed, resized or moved, the 14 macros and
+both grid nets unchanged, and hold buffers 1,227 for 7,777 um2 of
+1,086,050 um2 of cells (0.72%, under 2%).
+
+Sign-off's slack and electrical checks on the layout after the ECO (run
+``fast-eco-slack``, ``make fast-eco-slack``):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 176 s
+   PASS  slack        48 of 48 items passed, 177 s
+   figures: period_ns=8 setup_slack_ns=0.069564 hold_slack_ns=0.063408
+
+Before the ECO settled on these settings, runs with the crowded spot left
+the layout unfinished (the fourth round's splice stopped on added router
+violations, FLW-0960), and the first run, without the detour step, passed
+``electrical`` but left the same setup miss at -0.038 ns.
