@@ -36,3 +36,33 @@ with the trunk was WNS -1.457 ns at ss. ``scripts/fast_clock_groups.tcl``
 adds per-window, per-SRAM and per-tap figures to ``make clock-report``
 through ``CLOCK_REPORT_GROUPS``, and with it unset the base's report is
 unchanged at all three corners.
+
+On the signed-off speed grade
+-----------------------------
+
+The speed grade was signed off with the base flow's tree options, not with
+the trunk. On its layout after the ECO (commit 6caa484), with sign-off's
+parasitics (``make clock-report``, and sign-off's own ``clocks`` figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Aim
+     - Speed grade
+   * - ``cap_clk`` mean insertion delay at ss
+     - under 3.0 ns
+     - 5.164 ns
+   * - ``cap_clk`` skew at ss
+     - under 0.35 ns
+     - 0.660 ns
+   * - clock-pin slew at tt (sign-off's ``clock_slew_ps``)
+     - 135 ps, 10% under 150 ps
+     - 143.2 ps (``clocks`` PASS)
+
+None of the three aims is met. The trunk would not have met the first on
+this floorplan either: on the base's placement it gave 3.79 ns and 0.364 ns
+by the flow's extraction, and its routed trials were not clean. Putting it
+into the flow means a new route of the speed grade, and every change before
+routing reshuffled the routed result (``runs/fast-floorplan.rst``), so it
+was left out of the signed-off layout and stays open as an aim.
