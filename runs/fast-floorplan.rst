@@ -6,8 +6,9 @@ dictionary's read edge, facing the path from the state pins, with the
 packer and marker between the lanes and staging and the link at the east
 pins, and to bring global route overflow under 1,500 (the base's was
 11,501). Each trial below was judged at global route, with the speed
-grade's netlist unless it says otherwise. No trial of this record reached
-detailed routing but the last.
+grade's netlist unless it says otherwise. Only the second, third and
+fourth arrangements reached detailed routing, and only the fourth routed
+clean.
 
 First arrangement: a region for every lane
 ------------------------------------------
