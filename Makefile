@@ -152,7 +152,7 @@ fast-eco-slack: fast-eco
 fast-early: fast-place
 	signoff run $(FAST_CONFIG) --early build/fast/layout/placed.def --out build/signoff/fast_early
 
-fast-layout-signoff: fast-finish
+fast-layout-signoff: fast-eco
 	signoff run $(FAST_CONFIG) --only placement,macros,grid,routing,constrained,slack -j $(JOBS) \
 	  --out build/signoff/fast_layout
 
