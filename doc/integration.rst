@@ -356,10 +356,10 @@ changes no register (``runs/fast-eco.rst``). Its constraints are
 
 The chip must balance to the speed grade's own mean arrivals, which are
 about 0.42 ns later than the base's at the slow corner. The figures come
-from ``make clock-report`` on the speed grade's layout after its ECO (final
-DEF with SHA-256 ``69dfb45eba32…``, commit 6caa484) with the parasitics of
-its whole sign-off run ``fast-whole``, whose mean ``cap_clk`` arrival at ss
-(5.164 ns) and skew (0.660 ns) they match:
+from ``make handoff-fast`` (its clock report) on the speed grade's layout
+after its ECO (final DEF with SHA-256 ``69dfb45eba32…``, commit 6caa484)
+with the parasitics of its whole sign-off run ``fast-final``, whose mean
+``cap_clk`` arrival at ss (5.164 ns) and skew (0.660 ns) they match:
 
 .. list-table:: Insertion delay and skew, speed grade (ns)
    :header-rows: 1

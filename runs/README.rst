@@ -367,12 +367,24 @@ cells (macros excluded). A dash means the stage did not produce the figure.
      - +0.063
      -
      - 0
-     - 1,086,100
+     - 1,086,050
      - ``release-1.1.rst``
-   * - clean11-fast (clean clone, ``make fast-eco``)
+   * - fast-record, fast-final, fast-release
+     - 6caa484's layout
+     - whole sign-off with ``--record`` (SIGNOFF PASS, 29), then plain and
+       ``--release`` (SIGNOFF PASS, 30 each)
+     - +0.070
+     - 0
+     - +0.063
+     -
+     - 0
+     - 1,086,050
+     - ``release-1.1.rst``
+   * - clean11 (clean clone: ``make fast-eco``, ``make finish``, ``make eco``)
      - 6caa484
-     - synthesis to the ECO's GDS; netlist, routed DEF and final DEF the
-       same byte for byte as the working tree's
+     - the speed grade from synthesis to the ECO's GDS, the base to GDS and
+       the production ECO; every netlist and final DEF the same byte for
+       byte as the working tree's and release 1.0's
      -
      -
      -

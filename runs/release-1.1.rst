@@ -1,0 +1,123 @@
+Release 1.1
+===========
+
+Release 1.1 adds the 125 MHz speed grade ``dufftown_scu_fast`` to the two
+revisions of release 1.0, which stay as they are. Its figures come from the
+files of commit 6caa484 (speed grade's layout after its ECO, final DEF
+SHA-256 ``69dfb45eba32…``). The commits after it up to the one that carries
+this record add the make targets for the layout picture and for
+``fast-layout-signoff``, the committed picture, sign-off's recorded
+figures (``runs/signoff.csv``), ``signoff/pending`` without the closed
+route, records and the README; none of them changes an input of the
+netlists or the layouts.
+
+Speed grade
+-----------
+
+Sign-off's whole run with ``--record`` on the layout after the ECO (run
+``fast-record``, 30 min with eight jobs) gives SIGNOFF PASS, 29 checks
+passed, and wrote the speed grade's rows of ``runs/signoff.csv``
+(``runs/excerpts/fast-record.txt``):
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 272 s
+   PASS  electrical   19 of 19 items passed, 241 s
+   PASS  drc          3 of 3 items passed, 1789 s
+   PASS  lvs          11 of 11 items passed, 1153 s
+   figures: ... cell_area_um2=1.0861e+06 wire_length_um=4.9509e+06 power_mw=463.08 period_ns=8
+     setup_slack_ns=0.069564 hold_slack_ns=0.063408 ...
+   SIGNOFF PASS dufftown_scu_fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+With those rows committed, a plain whole run (run ``fast-final``, 30 min)
+and the release bars (run ``fast-release``, ``signoff run --release``,
+31 min), each into its own folder on the same layout, both give SIGNOFF
+PASS with 30 checks, ``record`` within 2% of ``runs/signoff.csv``
+(``runs/excerpts/fast-final.txt``, ``runs/excerpts/fast-release.txt``):
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS dufftown_scu_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Timing at 8.0 ns with the production rules: setup +0.070 ns at ss, hold
++0.063 ns at ff (+0.168 ns at tt), no pin over 1.0 ns, port skew 0.208 ns.
+Power on the workload 463.1 mW at tt, static IR drop 1.51% (27.1 mV), cell
+area 1,086,050 um2, wire 4.95 m, 0 router violations, ``drc`` and ``lvs``
+PASS. Mutants: 26 of 30 over all modules and 18 of 20 in control logic
+caught, the survivors being the base's four and the speed grade's two that
+the unit testbenches catch (``runs/fast-rtl.rst``).
+
+The project's own checks on the same layout all pass (``build/fast/own_checks.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - four-state reset check (``make fast-xcheck``)
+     - RTL and synthesized netlist PASS, 248 words
+   * - scan shift (``make fast-scan-shift``, netlist after the ECO)
+     - PASS, 16 chains
+   * - floorplan check, placed and routed (``make fast-check-floorplan``,
+       ``fast-check-routed``)
+     - every item passes but the starting utilization, 56.93% against
+       55 +- 1, which passes only as listed in ``signoff/pending``
+   * - target check (``make fast-check-targets``)
+     - clock pins worst 0.280 ns, clock tree cells 0.222 ns, flop outputs
+       0.710 ns, none over 1.0 ns; hold buffers 0.55% after routing
+   * - ECO checks (``make fast-eco-checks``)
+     - 94 cells changed (0.10%, limit 4%), no flop or clock gate changed,
+       macros and grid unchanged, hold buffers 0.72%
+   * - equivalence of the netlist after the ECO with the RTL (``make
+       fast-equiv-routed``)
+     - EQUIVALENT, exit 0
+
+Rebuilt from committed files
+----------------------------
+
+A clean clone of commit 6caa484 with an empty build folder (run
+``clean11``) rebuilt:
+
+- the speed grade with ``make fast-eco``, from synthesis through its ECO:
+  its synthesized netlist (``2af599b39d0b…``), its routed DEF before the
+  ECO (``1443696244b2…``) and its final DEF (``69dfb45eba32…``) are the
+  working tree's byte for byte;
+- the base with ``make finish``: final DEF ``7ccba38b0636…``, the layout of
+  release 1.0 byte for byte;
+- the production revision with ``make eco`` on that base: final DEF
+  ``101b03e6bfc6…``, the production layout of release 1.0 byte for byte.
+
+Not run for this release: one ``make signoff`` from a clean checkout over
+all three configurations (about 2.5 hours), which the specification's
+done-when names, and ``make release`` on the base and production
+revisions. Their layouts are rebuilt byte for byte above, and their
+sign-off runs are those of release 1.0 (``runs/release-1.0.rst``).
+
+Hand-off
+--------
+
+``make handoff-fast`` in the working tree (exit 0) wrote the speed grade's
+views to ``build/handoff/fast`` from its layout after the ECO and the
+sign-off run ``fast-final``: GDS, LEF, Liberty at ss, tt and ff (each
+corner in a session of its own, so that the fast model keeps its own
+clock-to-output), netlist, DEF, SPEF for each corner, SDC for both modes,
+the sign-off verdict (``signoff.txt``: SIGNOFF PASS, the DEF's SHA-256 as
+judged) and the clock report for each corner with each window and SRAM
+port. Its insertion delay and skew per domain and corner, and what differs
+from the base, are in the integration notes, section Speed grade.
+
+Open
+----
+
+- ``fast_floorplan_utilization`` in ``signoff/pending``: the speed grade
+  starts at 56.93% of the free area in the fixed outline against the
+  specification's 55% +- 1, because its RTL adds about 770 registers.
+- Aims not reached (``runs/fast-floorplan.rst``, ``runs/fast-clock.rst``):
+  global route overflow 10,919 against 1,500, and ``cap_clk`` insertion
+  delay 5.164 ns, skew 0.660 ns and clock-pin slew 143.2 ps against 3.0 ns,
+  0.35 ns and 135 ps.
+- The flow puts repair buffers on a state input register's net into that
+  register's region; the speed grade's ECO lays straight the one failing
+  path that this bent, and a next layout should release such buffers after
+  placement.
