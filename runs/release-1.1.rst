@@ -107,6 +107,36 @@ judged) and the clock report for each corner with each window and SRAM
 port. Its insertion delay and skew per domain and corner, and what differs
 from the base, are in the integration notes, section Speed grade.
 
+Findings from release 1.0, before and after
+-------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Base revision (release 1.0)
+     - Speed grade (release 1.1)
+     - Record
+   * - floorplan: global route overflow
+     - 11,501
+     - 10,919 (aim 1,500 not reached); detailed route 0 violations
+     - ``fast-floorplan.rst``
+   * - clock tree at ss: mean insertion delay, skew; pin slew at tt
+     - 4.74 ns, 0.743 ns, 149.1 ps
+     - 5.164 ns, 0.660 ns, 143.2 ps (aims 3.0 ns, 0.35 ns, 135 ps not
+       reached)
+     - ``fast-clock.rst``
+   * - scan outputs: worst setup slack in ``func`` at ss
+     - +0.008 ns, chain tails 1.9 mm from their pins
+     - +2.096 ns (``scan_out[3]``, sign-off's layout and parasitics of
+       ``fast-final``, timed with OpenROAD), both ends of every chain by
+       its pins with a port buffer
+     - ``fast-floorplan.rst``
+   * - simulator
+     - ``make sim`` and ``make unit`` in Verilator
+     - both in Poppy; Verilator kept for sign-off's model
+     - ``tools/README.rst``
+
 Open
 ----
 
