@@ -314,6 +314,18 @@ is listed with what covers it so far.
        and by sign-off's ``drc`` and ``lvs``; none of the 47 names a net
        that was routed
      - ``runs/eco.rst``
+   * - W6
+     - Buffers that the flow's repairs add on a state input register's net
+       join that register's region by the west pins, whatever their loads.
+       On the speed grade two such buffers held a path from the open band
+       to lane 8's input registers 2.3 mm out of its way, and it missed
+       setup at sign-off.
+     - minor
+     - open in the flow; the speed grade's ECO lays that path's buffers
+       straight and out of the region (its detour step), and the base's
+       paths through such buffers met timing. A next layout should release
+       buffers from the registers' regions after placement.
+     - speed grade sign-off ``slack``; ``runs/fast-eco.rst``
 
 Changes from closure
 --------------------
