@@ -384,7 +384,9 @@ cells (macros excluded). A dash means the stage did not produce the figure.
      - 6caa484
      - the speed grade from synthesis to the ECO's GDS, the base to GDS and
        the production ECO; every netlist and final DEF the same byte for
-       byte as the working tree's and release 1.0's
+       byte as the working tree's and release 1.0's; whole sign-off of the
+       base and the speed grade there SIGNOFF PASS (29 each), the
+       production's run killed by the memory limit
      -
      -
      -

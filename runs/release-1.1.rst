@@ -88,6 +88,16 @@ A clean clone of commit 6caa484 with an empty build folder (run
 - the production revision with ``make eco`` on that base: final DEF
   ``101b03e6bfc6…``, the production layout of release 1.0 byte for byte.
 
+In the same clone, brought to commit 9c3088d (records only since
+6caa484), sign-off's whole runs on the rebuilt base and speed grade, side
+by side with four jobs each, give SIGNOFF PASS: the base with 29 checks
+(``lock`` not applicable where the locked originals are not beside the
+checkout, as in release 1.0's clean run; setup +0.008 ns, figures as in
+``base-final``) and the speed grade with 29 checks (``lock`` not
+applicable; figures as in ``fast-final``). The production revision's run,
+started beside them, was killed by the machine's memory limit (three
+sign-offs of about 10 GB each) and was not repeated.
+
 Not run for this release: one ``make signoff`` from a clean checkout over
 all three configurations (about 2.5 hours), which the specification's
 done-when names, and ``make release`` on the base and production

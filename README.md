@@ -151,7 +151,9 @@ speed grade from synthesis through its ECO (`make fast-eco`, run
 `clean11`) with the same netlist, routed DEF and final DEF byte for
 byte, and the same clone rebuilt the base (final DEF `7ccba38b0636...`)
 and the production revision (`101b03e6bfc6...`) byte for byte as released
-in 1.0. `make handoff-fast` wrote its views to `build/handoff/fast`.
+in 1.0; sign-off's whole runs there on the rebuilt base and speed grade
+give SIGNOFF PASS (29 checks each, `lock` not applicable outside the
+working tree). `make handoff-fast` wrote its views to `build/handoff/fast`.
 
 Open for the speed grade: its starting utilization of 56.93% in the fixed
 outline against 55% +- 1 (listed in `signoff/pending`: the RTL adds about
