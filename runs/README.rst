@@ -394,3 +394,33 @@ cells (macros excluded). A dash means the stage did not produce the figure.
      -
      -
      - ``release-1.1.rst``
+   * - fast-util1 (speed grade synthesized at a higher effort)
+     - ea38fc2, scratch netlist
+     - floorplan check: starting utilization 56.82%
+     -
+     -
+     -
+     -
+     -
+     - 823,347 (synthesis)
+     - ``fast-utilization.rst``
+   * - fast-util2 (dictionary reads a window copy, higher effort)
+     - ea38fc2, scratch RTL
+     - global route; utilization 56.10%
+     - -1.352 (global route)
+     - -416.2
+     -
+     - 17,828
+     -
+     - 810,761 (synthesis)
+     - ``fast-utilization.rst``
+   * - fast-util3 (two window copies of 32 entries, with fast-util2)
+     - ea38fc2, scratch RTL
+     - global route; utilization 55.76%
+     - -0.734 (global route)
+     - -47.2
+     -
+     - 14,502
+     -
+     - 807,103 (synthesis)
+     - ``fast-utilization.rst``

@@ -67,7 +67,7 @@ record.
 | Hold buffers | under 2% of cell area | 631, 0.38% | 812 with delay cells, 0.55% (`make eco-checks`); none added by the ECO | 1,227, 0.72% (`make fast-eco-checks`); none added by its ECO |
 | Port budgets | st 4.2, ts 4.6, mc 3.7, AHB 10 ns | from the mean clock arrival, `sdc` and `clocks` PASS; port skew 0.333 ns | `sdc` and `clocks` PASS | `sdc`, `constrained` and `clocks` PASS; port skew 0.208 ns |
 | Clock | propagated, pin slew at tt under 150 ps | latency 4.74 ns at ss, skew 0.743 ns, pin slew 149.1 ps at tt | tree frozen; `clocks` PASS; mean 4.755 ns at ss, skew 0.749 ns (`make clock-report`) | `clocks` PASS; mean 5.164 ns at ss, skew 0.660 ns, pin slew 143.2 ps at tt; the aims of 3.0 ns, 0.35 ns and 135 ps are not met (`runs/fast-clock.rst`) |
-| Starting utilization | 55% | 55.1% | 56.93%, open in `signoff/pending` |
+| Starting utilization | 55% | 55.1% | 56.93%, open in `signoff/pending`; three attempts to lower it (`runs/fast-utilization.rst`): 56.82%, 56.10%, and 55.76% with setup -0.734 ns at global route |
 | Outline | fixed at RTL freeze, 4,923,700 um2 at most | 2528.16 x 1947.52 um, 4,923,642 um2, `goals` PASS | same | same outline and keep-out, `goals` PASS; floorplan check passes every other item |
 | Cells | about 75,000 | 69,147 synthesized; 84,041 placed | 21 changed by the ECO (12 added, 9 resized; 0.02%, limit 4%), no flop | 71,232 synthesized (18,886 registers); 91,001 placed; 94 changed by its ECO (0.10%), no flop |
 | SRAMs | 14 | 14, `macros` PASS | same | 14, the base's arrangement, `macros` PASS |
@@ -156,8 +156,13 @@ give SIGNOFF PASS (29 checks each, `lock` not applicable outside the
 working tree). `make handoff-fast` wrote its views to `build/handoff/fast`.
 
 Open for the speed grade: its starting utilization of 56.93% in the fixed
-outline against 55% +- 1 (listed in `signoff/pending`: the RTL adds about
-770 registers and the outline is the base's); the global route overflow aim
+outline against 55% (the floorplan check takes 55 +- 1; listed in
+`signoff/pending`: the RTL adds 772 registers and the outline is the
+base's). Three attempts on scratch copies (`runs/fast-utilization.rst`)
+did not give a layout that holds both: synthesis at a higher effort
+reached 56.82%, the dictionary reading a window copy 56.10%, and two
+window copies in place of four 55.76% but missed setup by 0.734 ns at
+global route with the junction's crowding back; the global route overflow aim
 of 1,500 (10,919, below the base's 11,501); and the clock aims of 3.0 ns
 insertion delay and 0.35 ns skew at ss with pin slew 10% under the bar (its
 tree is the base flow's: 5.164 ns, 0.660 ns and 143.2 ps; the pre-placed
