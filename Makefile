@@ -15,7 +15,7 @@ CELLS_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 CELL_MODELS := -DFUNCTIONAL -DUNIT_DELAY= $(CELLS_DIR)/primitives.v $(CELLS_DIR)/sky130_fd_sc_hd.v
 SRAM_MODELS := $(wildcard tb/models/*.v)
 
-.PHONY: all model-test lint sim-verilator FORCE signoff-function layout-signoff check-targets early ci signoff signoff-power-sources release clean
+.PHONY: all model-test lint sim-verilator FORCE signoff-function layout-signoff check-targets early ci signoff signoff-clock-reports signoff-power-sources release clean
 
 all: ci
 
@@ -187,6 +187,19 @@ signoff: finish
 	signoff run $(FAST_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_fast || status=1; \
 	$(MAKE) fast-xcheck fast-scan-shift fast-check-floorplan fast-check-routed fast-check-targets fast-eco-checks \
 	  fast-equiv-routed || status=1; \
+	$(MAKE) signoff-clock-reports || status=1; \
+	exit $$status
+
+# The clock report of each configuration, on its final layout and sign-off's
+# parasitics, per domain, window and SRAM at each corner (build/clock_report)
+signoff-clock-reports:
+	status=0; \
+	$(MAKE) clock-report CLOCK_OUT=build/clock_report/base || status=1; \
+	$(MAKE) clock-report CLOCK_LAYOUT=build/eco/layout CLOCK_PARASITICS=build/signoff/$(TOP)_eco/parasitics \
+	  CLOCK_SDC=build/eco/constraints/func.sdc CLOCK_OUT=build/clock_report/production || status=1; \
+	$(MAKE) clock-report CLOCK_LAYOUT=build/fast/eco/layout CLOCK_PARASITICS=build/signoff/$(TOP)_fast/parasitics \
+	  CLOCK_SDC=constraints/fast/func.sdc CLOCK_REPORT_GROUPS=$(abspath scripts/fast_clock_groups.tcl) \
+	  CLOCK_OUT=build/clock_report/fast || status=1; \
 	exit $$status
 
 # Release 1.0: sign-off's release bars on both configurations, after make
