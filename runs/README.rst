@@ -424,3 +424,16 @@ cells (macros excluded). A dash means the stage did not produce the figure.
      -
      - 807,103 (synthesis)
      - ``fast-utilization.rst``
+   * - clean-ea38fc2 (``make signoff`` from a clean checkout)
+     - ea38fc2
+     - all three configurations rebuilt (final DEFs byte for byte as
+       released) and signed off: SIGNOFF PASS 29 (base), 30 (production),
+       29 (speed grade), own checks passing; clock reports written after
+       it on the same layouts
+     - +0.008 / +0.008 / +0.070
+     - 0
+     - +0.078 / +0.058 / +0.063
+     -
+     - 0
+     - 1,022,073 / 1,022,304 / 1,086,050
+     - ``release-1.1.rst``

@@ -98,11 +98,45 @@ applicable; figures as in ``fast-final``). The production revision's run,
 started beside them, was killed by the machine's memory limit (three
 sign-offs of about 10 GB each) and was not repeated.
 
-Not run for this release: one ``make signoff`` from a clean checkout over
-all three configurations (about 2.5 hours), which the specification's
-done-when names, and ``make release`` on the base and production
-revisions. Their layouts are rebuilt byte for byte above, and their
-sign-off runs are those of release 1.0 (``runs/release-1.0.rst``).
+One ``make signoff`` from a clean checkout
+------------------------------------------
+
+``make signoff`` in a clean clone of commit ea38fc2 with an empty build
+folder (run ``clean-ea38fc2``, 2 h 28 min on 15 cores, exit 0) rebuilt and
+signed off all three configurations in turn, one whole sign-off at a time
+with five jobs (``runs/excerpts/clean-ea38fc2-base.txt``, ``-eco.txt``,
+``-fast.txt``):
+
+.. code-block:: text
+
+   SIGNOFF PASS dufftown_scu: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS dufftown_scu_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS dufftown_scu_fast: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+``lock`` is not applicable where the locked originals are not beside the
+checkout; it passes in the working tree for all three. The netlists and
+final DEFs are those of the releases byte for byte: base ``7ccba38b0636…``,
+production ``101b03e6bfc6…``, speed grade netlist ``2af599b39d0b…`` and
+final DEF ``69dfb45eba32…``, and the figures equal those of
+``base-final``, ``clean-bc8eb19`` and ``fast-final``. The project's own
+checks in the same run all pass: the four-state check on the RTL and the
+netlist, the scan shift through 16 chains (18,110 flops on the base,
+18,882 on the speed grade's ECO netlist), the floorplan check on the
+placed and the routed layout (for the speed grade every item but the
+starting utilization, which passes only as listed in ``signoff/pending``),
+the target check, the ECOs' checks (21 and 94 cells changed, no flop,
+hold buffers 0.55% and 0.72%) and the proofs of both ECO netlists.
+
+The clock report was not yet a step of ``make signoff`` at that commit;
+``make clock-report`` on the three layouts of the same clone, with
+sign-off's parasitics, gave at ss a ``cap_clk`` mean and skew of
+4.740 / 0.743 ns (base), 4.755 / 0.749 ns (production) and 5.164 /
+0.660 ns (speed grade), as recorded. ``make signoff`` now ends with these
+reports (``make signoff-clock-reports``).
+
+``make release`` was not run in that clone; the release bars of the speed
+grade are those of run ``fast-release`` on the same final DEF, and those of
+the released revisions are release 1.0's (``runs/release-1.0.rst``).
 
 Hand-off
 --------
@@ -152,7 +186,12 @@ Open
 
 - ``fast_floorplan_utilization`` in ``signoff/pending``: the speed grade
   starts at 56.93% of the free area in the fixed outline against the
-  specification's 55% +- 1, because its RTL adds about 770 registers.
+  requirements' 55% (the floorplan check takes 55 +- 1), because its RTL
+  adds 772 registers. Three attempts to lower it are recorded in
+  ``runs/fast-utilization.rst``: synthesis at a higher effort (56.82%), the
+  dictionary reading a window copy (56.10%), and two window copies in place
+  of four (55.76%, but setup -0.734 ns and overflow 14,502 at global
+  route).
 - Aims not reached (``runs/fast-floorplan.rst``, ``runs/fast-clock.rst``):
   global route overflow 10,919 against 1,500, and ``cap_clk`` insertion
   delay 5.164 ns, skew 0.660 ns and clock-pin slew 143.2 ps against 3.0 ns,

@@ -21,6 +21,9 @@ Its RTL is selected by the define `SCU_FAST` in
 arrangement of the base's macros, routed clean, with an ECO on its routed
 database. Release 1.1 adds it, with the figures of the files of commit
 6caa484: `runs/release-1.1.rst` is its record and names what stays open.
+One `make signoff` from a clean checkout of commit ea38fc2 (run
+`clean-ea38fc2`) rebuilt all three configurations byte for byte and gave
+SIGNOFF PASS on each, with the project's own checks passing.
 
 ![Routed layout](doc/images/layout.png)
 
@@ -54,7 +57,9 @@ files of commit 6caa484, final DEF SHA-256 `69dfb45eba32...`,
 `runs/excerpts/fast-final.txt`), from `make fast-eco-checks` and `make
 clock-report` on the same layout, and from its function checks (run
 `fast-function`, `runs/fast-rtl.rst`); `runs/release-1.1.rst` is their
-record.
+record. Run `clean-ea38fc2`, `make signoff` from a clean checkout of
+commit ea38fc2, rebuilt all three layouts byte for byte and repeated every
+sign-off figure of the three columns (`runs/excerpts/clean-ea38fc2-*.txt`).
 
 | Target | Required | Base revision (`base-final`, 3a42c6e) | Production revision (`clean-bc8eb19`, bc8eb19) | Speed grade `dufftown_scu_fast` (`fast-final`, layout of 6caa484) |
 | --- | --- | --- | --- | --- |
@@ -170,13 +175,25 @@ trunk of `runs/fast-clock.rst` is not in the flow, and reached 3.79 ns and
 0.364 ns on the base's placement). The flow still puts repair buffers on a
 state input register's net into that register's region; the ECO moves the
 ones that bend a failing path, and a next layout should take them out after
-placement. One `make signoff` from a clean checkout over all three
-configurations was not run for release 1.1 (about 2.5 hours): the three
-layouts were rebuilt byte for byte as above, and the base and production
-revisions' sign-off runs are those of release 1.0.
+placement.
+
+One `make signoff` from a clean checkout of commit ea38fc2 (run
+`clean-ea38fc2`, 2 h 28 min on 15 cores, exit 0) rebuilt the base, the
+production ECO and the speed grade with its ECO, each final DEF the same
+byte for byte as released, and gave SIGNOFF PASS on all three (29, 30 and
+29 checks; `lock` is not applicable outside the working tree, where it
+passes), with the project's own checks passing on each (the speed grade's
+floorplan check on every item but the utilization listed in
+`signoff/pending`). The clock reports, not yet a step of `make signoff`
+at that commit, were written on the same three layouts right after it and
+gave the figures above; `make signoff` now ends with them. `make release`
+was not run in that checkout: the speed grade's release bars are those of
+run `fast-release` on the same final DEF, and the released revisions' are
+release 1.0's.
 
 Closed: both released revisions and the speed grade signed off, each with
-the release bars. Open: the speed grade's utilization in
+the release bars, and all three rebuilt and signed off by one `make
+signoff` from a clean checkout (run `clean-ea38fc2`). Open: the speed grade's utilization in
 `signoff/pending`, and the aims above and of the base that were not
 reached. Known weaknesses are listed in the design review table under
 Weaknesses found later, and in the testbench notes.
@@ -206,10 +223,11 @@ route now takes under five).
 signs them off: the base to GDS with the whole sign-off and the project's
 own checks, then the production ECO on the base's routed database with its
 own whole sign-off, its checks of changed instances, frozen macros and grid
-and the hold-buffer share, and its equivalence proof (about 80 minutes on
-15 cores for these two), then the speed grade to GDS and through its own
-ECO (`make fast-eco`), with its whole sign-off and the same own checks
-(about 70 minutes more). `make release` then runs sign-off's release bars
+and the hold-buffer share, and its equivalence proof, then the speed grade
+to GDS and through its own ECO (`make fast-eco`), with its whole sign-off
+and the same own checks, and ends with the clock report of each
+configuration in `build/clock_report` (2 h 28 min on 15 cores in run
+`clean-ea38fc2`, before the clock reports, which take about 5 minutes). `make release` then runs sign-off's release bars
 on the three configurations. `make handoff` writes the views of all three
 (GDS, LEF, Liberty at ss, tt and ff each in a session of its own, netlist,
 DEF, SPEF for each corner, SDC for each mode, sign-off verdicts and clock
