@@ -178,7 +178,7 @@ Findings from release 1.0, before and after
      - ``fast-floorplan.rst``
    * - simulator
      - ``make sim`` and ``make unit`` in Verilator
-     - both in Poppy; Verilator kept for sign-off's model
+     - both in the simulator; Verilator kept for sign-off's model
      - ``tools/README.rst``
 
 Open
