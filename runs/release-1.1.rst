@@ -151,6 +151,14 @@ judged) and the clock report for each corner with each window and SRAM
 port. Its insertion delay and skew per domain and corner, and what differs
 from the base, are in the integration notes, section Speed grade.
 
+``make handoff`` in the clean clone of run ``clean-ea38fc2``, after its
+``make signoff`` (exit 0, 5 min 45 s), wrote the views of all three
+configurations from that clone's layouts and sign-off runs. Each file
+equals the working tree's: LEF, netlist, Liberty and SDC byte for byte,
+the SPEF files but for their ``*DATE`` line, and the GDS files record for
+record once the time stamps of the library and of each structure are set
+aside (compared by a short script that walks the GDS records).
+
 Findings from release 1.0, before and after
 -------------------------------------------
 
