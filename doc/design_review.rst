@@ -326,6 +326,19 @@ is listed with what covers it so far.
        paths through such buffers met timing. A next layout should release
        buffers from the registers' regions after placement.
      - speed grade sign-off ``slack``; ``runs/fast-eco.rst``
+   * - W7
+     - The speed grade's floorplan arrangement closes for its own netlist
+       only. Two netlists with 160 and 480 registers fewer, laid out with
+       the same settings, moved the crowding (peak demand 401% and 488%
+       against 191%), raised the overflow at global route from 10,919 to
+       17,828 and 14,502, and missed setup there by 1.352 and 0.734 ns
+       where the signed-off netlist had 0.161 ns to spare.
+     - minor
+     - open; the signed-off netlist is kept. A later RTL or synthesis change
+       of the speed grade needs the arrangement work (soft blockages at the
+       crowded junction, regions) again before detailed routing.
+     - floorplan check and global route of the utilization attempts;
+       ``runs/fast-utilization.rst``
 
 Changes from closure
 --------------------
