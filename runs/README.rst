@@ -437,3 +437,15 @@ cells (macros excluded). A dash means the stage did not produce the figure.
      - 0
      - 1,022,073 / 1,022,304 / 1,086,050
      - ``release-1.1.rst``
+   * - clean-9fd8dc9 (``make signoff`` from a clean checkout, with the
+       clock reports)
+     - 9fd8dc9
+     - as clean-ea38fc2: SIGNOFF PASS 29 / 30 / 29, own checks passing,
+       final DEFs byte for byte, clock reports at the end
+     - +0.008 / +0.008 / +0.070
+     - 0
+     - +0.078 / +0.058 / +0.063
+     -
+     - 0
+     - 1,022,073 / 1,022,304 / 1,086,050
+     - ``release-1.1.rst``

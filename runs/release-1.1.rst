@@ -134,7 +134,16 @@ sign-off's parasitics, gave at ss a ``cap_clk`` mean and skew of
 0.660 ns (speed grade), as recorded. ``make signoff`` now ends with these
 reports (``make signoff-clock-reports``).
 
-``make release`` was not run in that clone; the release bars of the speed
+A second ``make signoff`` from a clean clone, of commit 9fd8dc9, whose
+``make signoff`` ends with the clock reports (run ``clean-9fd8dc9``, 2 h
+13 min on 15 cores, exit 0, ``runs/excerpts/clean-9fd8dc9.txt``), gave the
+same: SIGNOFF PASS on all three (29, 30 and 29 checks) with the same
+figures, the same three final DEFs byte for byte, every own check passing
+(the speed grade's utilization only as listed), and the clock reports'
+``cap_clk`` at ss of 4.740 / 0.743 ns, 4.755 / 0.749 ns and 5.164 /
+0.660 ns.
+
+``make release`` was not run in either clone; the release bars of the speed
 grade are those of run ``fast-release`` on the same final DEF, and those of
 the released revisions are release 1.0's (``runs/release-1.0.rst``).
 

@@ -186,7 +186,10 @@ passes), with the project's own checks passing on each (the speed grade's
 floorplan check on every item but the utilization listed in
 `signoff/pending`). The clock reports, not yet a step of `make signoff`
 at that commit, were written on the same three layouts right after it and
-gave the figures above; `make signoff` now ends with them. `make release`
+gave the figures above; `make signoff` now ends with them, and a second
+`make signoff` from a clean checkout of commit 9fd8dc9 (run
+`clean-9fd8dc9`, 2 h 13 min, exit 0, `runs/excerpts/clean-9fd8dc9.txt`)
+gave the same verdicts, figures, final DEFs and clock reports. `make release`
 was not run in that checkout: the speed grade's release bars are those of
 run `fast-release` on the same final DEF, and the released revisions' are
 release 1.0's.
