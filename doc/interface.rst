@@ -531,5 +531,79 @@ Scan
 through its test enable. ``scan_en`` = 1 shifts the chains. In shift both
 clocks run at 25 MHz. There are 16 chains, ``scan_in[i]`` to
 ``scan_out[i]``: chains 0 to 14 hold capture-domain flip-flops and chain 15
-holds the fabric domain's. Every flip-flop is on a chain except the first
-stage of each synchronizer.
+holds the fabric domain's. Every flip-flop in use is on a chain except the
+first stage of each synchronizer. The spare flip-flops of the revisions with
+spare cells (instances named ``spare_*``) are on no chain while they are
+unused, with their clock, data, scan and reset inputs tied. A spare
+flip-flop that a metal change takes into use joins a chain of its own clock
+domain, so a chain of the metal revision can be longer than the same chain of
+the production revision.
+
+Metal revision
+--------------
+
+The metal revision ``dufftown_scu_metal`` is the production revision with
+spare cells, changed in the metal masks alone. Everything above holds for it
+except the two differences below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Change
+   * - 0x000
+     - ``ID``
+     - reads 0x5343_5502
+   * - 0x00C
+     - ``STATUS``
+     - bit 4 ``TRIGGERED``, reset value 0
+
+``TRIGGERED`` is 1 once the current capture has taken or dropped a kept
+vector with ``st_trigger`` set. A trigger vector is always kept, and it is
+never folded, so a vector that is coded or dropped in overflow sets it, and a
+vector that is ignored does not. The flag is a capture-side value like
+``STATUS`` bits 2:0. It is cleared by the capture reset and from the first
+cycle of each sweep, and it stays 1 after the capture stops until the next
+sweep starts. It is brought over by the same repeating transfer as bits 2:0,
+so it lags by up to one transfer round and follows their rules in each reset.
+In the fabric domain it reads 0 after ``hresetn``.
+
+The capture side sets its flag two cycles after the trigger vector is
+registered at the ports (the edge after the vector is taken or dropped). The
+status transfer that loads its holding register at that edge still carries
+the old value, and the next round carries the new one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``TRIGGERED``
+   * - trigger vector while capture is idle, stopping or in the sweep,
+       including the first cycle of a sweep
+     - the vector is ignored and the flag keeps its value, which is 0 from
+       the first sweep cycle on
+   * - trigger vector taken in the first active cycle after the sweep
+     - 1
+   * - trigger vector dropped in overflow
+     - 1, and the gap record's trigger bit is 1 as well
+   * - trigger vector in the slot where ``ENABLE`` is seen to fall
+     - the vector is not taken and the flag keeps its value
+   * - flag set in the cycle when the capture side loads its status holding
+     register
+     - that round carries 0, the next round carries 1
+   * - capture stopped after a trigger, then started again
+     - 1 while idle, 0 from the first cycle of the new sweep, seen in the
+       register one round later
+   * - ``cap_rst_n`` alone, in any cycle of a transfer
+     - the flag is cleared with the capture domain. The holding register
+       keeps its value through the reset, so the register reads the value
+       last transferred until the first round after the reset, which carries
+       0
+   * - ``hresetn`` alone, in any cycle of a transfer
+     - reads 0 from the reset. The capture side keeps its flag, so the first
+       round after the reset brings back 1 if the capture had taken a trigger
+       and no sweep has started since
+   * - both resets, overlapping in any cycle of a transfer
+     - reads 0 from the fabric reset, and the rounds after the resets carry 0
+
