@@ -521,3 +521,141 @@ leaves ample room.
 
 Scan chains start and end by the scan pins on the south edge, with a port
 buffer on every head and tail, so no chain end crosses the die.
+
+Spare cells and the metal revision
+----------------------------------
+
+A production block carries spare cells, so that a late functional change can
+be made in the metal masks alone. The production revision has none, and its
+ECO may add no flop, so the spares form a revision of their own,
+``dufftown_scu_spare``: a stage on the routed production database, signed off
+under the production rules, whose ``frozen`` check keeps everything of the
+production revision except the spares. The first metal-only change,
+``dufftown_scu_metal``, is then made on the spare revision's routed database.
+The base, the production revision and the speed grade keep their layouts.
+
+Spare islands
+^^^^^^^^^^^^^
+
+Each island holds a fixed mix and one tie cell that holds every input of the
+island at 0. Outputs stay open, the flip-flops' clocks are tied, and every
+spare is ``dont_touch``. Instances are named ``spare_<island>_<kind><n>``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Basic island
+     - Island by the register file or capture control
+   * - ``sdfrtp_1``
+     - 2
+     - 4
+   * - ``nand2_1``, ``nor2_1``, ``xor2_1``, ``inv_2``
+     - 2 each
+     - 4 each
+   * - ``mux2_1``, ``a21oi_1``, ``buf_4``, ``dlygate4sd3_1``
+     - 1 each
+     - 2 each
+   * - ``conb_1``
+     - 1
+     - 1
+
+A basic island takes about 125 um2. The islands lie on a grid of about
+200 um over the standard-cell area (the channels, the bands along the SRAMs
+and the open band), so that no point of that area is farther than about
+150 um from one. A grid point that falls on the keep-out, an SRAM halo or a
+state input register region moves to the nearest free sites outside it.
+Larger islands sit beside the register file and the capture control at the
+south edge, where control changes are most likely. The spares take 1% to 2%
+of the cell area. They go into sites that fill cells held, and only the tie
+nets are routed, with every other net held as it is.
+
+An unused spare flop is on no scan chain. A spare flop taken into use
+joins a chain of its own clock domain by metal, between two neighbours on the
+same clock leaf.
+
+The TRIGGERED change
+^^^^^^^^^^^^^^^^^^^^
+
+The metal revision adds ``STATUS.TRIGGERED`` and reads 0x5343_5502 at ``ID``.
+In the RTL the capture control gains a flag, set when ``vector_taken`` or
+``vector_dropped`` comes with the qualifier's registered trigger
+``slot_trigger`` and cleared while ``sweep`` is 1, a bit of its status holding
+register loaded on ``transfer_load``, and the register file a copy loaded on
+``transfer_done``. The change is kept in ``eco/metal/`` as patches that make
+applies to copies of the released files.
+
+No tool computes a functional patch, and the resynthesized read mux would
+not fit the spares, so the patch is made by hand on nets that the routed
+netlist already has. The read mux already holds the ID read select
+(``haddr`` is 0 and the transfer is a read) and the STATUS address select
+as nets of their own. Each affected ``hrdata`` flop keeps its old data input
+as one input of the new gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cells
+     - Domain
+   * - ``o = vector_taken | vector_dropped``
+     - ``nor2_1``, ``inv_2``
+     - ``cap_clk``
+   * - flag next state, ``!sweep & (flag | slot_trigger & o)``
+     - ``a21oi_1``, ``nor2_1``
+     - ``cap_clk``
+   * - ``slot_trigger`` carried from the qualifier to the capture control
+     - ``buf_4``
+     - ``cap_clk``
+   * - flag, and its status holding bit with a load mux
+     - 2 ``sdfrtp_1``, ``mux2_1``
+     - ``cap_clk``
+   * - fabric copy with a load mux on ``transfer_done``
+     - ``sdfrtp_1``, ``mux2_1``
+     - ``hclk``
+   * - ``hrdata[4]``: the copy on a read of STATUS
+     - ``nand2_1``, ``mux2_1``
+     - ``hclk``
+   * - ``hrdata[1:0]``: inverted on a read of ID
+     - 2 ``xor2_1``
+     - ``hclk``
+
+That is 14 cells: three flops, three ``mux2_1``, two ``xor2_1``, two
+``nor2_1`` and one each of ``nand2_1``, ``inv_2``, ``a21oi_1`` and ``buf_4``,
+plus delay cells wherever hold needs them. The capture-side cells use the
+islands by the capture control, the fabric-side cells the islands by the
+register file. ``slot_trigger`` is driven from the middle of the block, so
+the ``buf_4`` of the island nearest its flop drives the long wire to the
+capture control.
+
+Each new flop takes a leaf of the clock tree first and its island second.
+The frozen tree's worst clock pin is at 149.1 ps of the 150 ps limit at tt,
+and nothing may be resized, so the leaf must have slew headroom with the
+added pin and wire. The flag and its holding bit share the leaf of the
+capture control's status flops, and the copy the leaf of the register file's
+status copies, so that the hold paths between them and to their chain
+neighbours see little skew. The flag and its holding bit join the chain of
+the capture control's status holding register, and the copy joins chain 15
+beside the register file's status copies.
+
+New paths and their budgets
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - ``slot_trigger``, ``vector_taken``, ``vector_dropped`` and ``sweep`` to
+       the flag
+     - one ``cap_clk`` cycle, 9.259 ns less 0.278 ns uncertainty
+   * - flag to its holding bit
+     - one ``cap_clk`` cycle, and hold at ff with 60 ps
+   * - holding bit to the fabric copy
+     - the existing 9.259 ns bound between the clocks, as the other status
+       bits
+   * - ``ahb_haddr`` to ``hrdata[4]`` and ``hrdata[1:0]``
+     - the 10 ns input budget within the 20 ns ``hclk`` cycle, less 0.6 ns
+       uncertainty
+   * - scan paths through the new flops
+     - the shift mode's 40 ns, and hold at ff with 60 ps
