@@ -248,6 +248,74 @@ held. The table gives what did not.
      - The Ports table gives the speed grade's 125 MHz.
      - sign-off ``bench`` at 8.0 ns on the fast configuration
 
+Spare cells and metal revision review
+-------------------------------------
+
+The plan's section on spare cells and the metal revision was reviewed twice,
+each time by a reviewer who had no part in it and read only the
+requirements, the interface and the plan. The table gives the faults found,
+with the fix now in the plan or the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Spares in the production revision would add about 200 flops to a
+       level whose ECO may add none, and its ``frozen`` check keeps the
+       logic and the clock tree of the base. The production revision would
+       no longer be the one released.
+     - serious
+     - The spares form their own revision, ``dufftown_scu_spare``, a stage on
+       the routed production database with its own limits and a ``frozen``
+       check against the production revision that excepts only ``spare_*``.
+     - sign-off of the production revision (final DEF byte for byte) and of
+       the spare revision (``frozen``)
+   * - S2
+     - The ID change was not costed. ID is a constant in the read mux ahead
+       of the read-data register, so 0x5343_5502 changes ``hrdata`` bits 0
+       and 1 as well as bit 4, and a resynthesized cone of each bit is a wide
+       mux that no island holds. The timed path that changes is
+       ``ahb_haddr`` into the read-data register.
+     - serious
+     - The patch uses nets that the routed netlist already has and is
+       counted by cell kind before islands are chosen (14 cells). Islands by
+       the register file and capture control are twice the size, with four
+       ``xor2_1``. The budget is stated on the input path.
+     - the metal ECO record (cells by kind, island and distance); sign-off
+       ``equiv`` against the patched RTL's netlist
+   * - S3
+     - Clocking a used spare flop could fail ``clocks`` and hold: the frozen
+       tree's worst clock pin is at 149.1 ps of 150 ps at tt, nothing may be
+       resized, and a new pin with its wire adds load and delay to a leaf.
+     - serious
+     - Each new flop's leaf is chosen first, for slew headroom and for skew
+       to its chain neighbours, then the island. Hold is met with spare
+       delay cells where needed.
+     - clock report of the metal revision for each leaf that gained a sink;
+       sign-off ``clocks`` and ``slack``
+   * - S4
+     - Unused spare flops were on no chain, against the specification's rule
+       that every flip-flop but the first synchronizer stages is on one.
+     - serious
+     - The rule covers every flop in use. Unused ``spare_*`` flops are
+       exempt, and a spare flop taken into use joins a chain of its own
+       clock domain by metal.
+     - scan shift through all 16 chains on the metal revision; the spare
+       revision's own checks
+   * - S5
+     - The RTL change under a define would edit the released RTL, which the
+       requirements keep as it is for an ECO.
+     - serious
+     - The RTL, model, unit testbench and testbench changes are patches in
+       ``eco/metal/`` that make applies to copies.
+     - sign-off ``lock``; the released revisions rebuilt byte for byte
+
 Weaknesses found later
 ----------------------
 
