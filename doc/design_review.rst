@@ -251,10 +251,14 @@ held. The table gives what did not.
 Spare cells and metal revision review
 -------------------------------------
 
-The plan's section on spare cells and the metal revision was reviewed twice,
-each time by a reviewer who had no part in it and read only the
-requirements, the interface and the plan. The table gives the faults found,
-with the fix now in the plan or the specification.
+The architecture plan's section on spare cells and the metal revision was
+reviewed before design work (S1 to S5). The specification and plan sections
+written from it were then reviewed by another reviewer who had no part in
+either and read only the requirements, the interface and the plan (S6 to
+S22). The gate patch's functions, the nets it uses, the cell count, the
+flag's timing against the specification and each reset in each cycle of a
+round were worked through and held. The table gives what did not, with the
+fix now in the plan or the specification.
 
 .. list-table::
    :header-rows: 1
@@ -315,6 +319,124 @@ with the fix now in the plan or the specification.
      - The RTL, model, unit testbench and testbench changes are patches in
        ``eco/metal/`` that make applies to copies.
      - sign-off ``lock``; the released revisions rebuilt byte for byte
+   * - S6
+     - One ``buf_4`` driving the 1.3 mm ``slot_trigger`` wire to the
+       capture control would see about 0.23 pF, 0.93 to 1.05 ns at ss
+       before the far end's RC, against the 1.0 ns limit.
+     - serious
+     - Two ``buf_4``, one by the flop and one half way, each driving about
+       650 um (15 cells).
+     - sign-off ``electrical`` on the metal revision
+   * - S7
+     - The capture control's leaves are ``buf_2`` with five to seven sinks,
+       and the first choice (103 ps at tt) left about 5 fF, some 30 um of
+       wire, for two new clock pins.
+     - serious
+     - The flag and its holding bit take the leaf with the most headroom
+       (86 ps), from the island nearest its buffer.
+     - clock report of the leaf that gained the sinks; sign-off ``clocks``
+   * - S8
+     - The new flops' resets were not stated, and a holding bit reset with
+       the capture domain would break the rule that the register keeps the
+       value last transferred. Recovery and removal were not budgeted.
+     - minor
+     - The plan gives each ``RESET_B`` (capture reset, tie-high,
+       ``hresetn``) and budgets recovery and removal.
+     - sign-off ``slack`` and ``rtl``; bench reset cases of ``triggered``
+   * - S9
+     - A 650 um single-layer run ending on a small gate can break the
+       antenna rules, and a metal change can add no diode.
+     - minor
+     - Antenna rules on the new wires are met by layer changes.
+     - sign-off ``antenna`` on the metal revision
+   * - S10
+     - The budget table left out hold into the flag across leaves, the load
+       muxes, the copy into ``hrdata[4]``, the nets that gain a pin and the
+       long wire's transition.
+     - minor
+     - Rows added.
+     - sign-off ``slack`` and ``electrical`` in both modes
+   * - S11
+     - The flag joined its chain between flops on two different leaves,
+       against the plan's own rule.
+     - minor
+     - The flag and holding bit go between two flops of their own leaf, the
+       copy likewise on chain 15.
+     - scan shift through all 16 chains on the metal netlist; shift-mode
+       hold at ff
+   * - S12
+     - The specification cleared the flag from the first sweep cycle, while
+       the capture side clears it at the end of that cycle, with the
+       counts.
+     - minor
+     - The specification says so, and gives the round that loads in that
+       cycle.
+     - bench ``triggered`` (restart after a trigger)
+   * - S13
+     - "Lags by up to one transfer round" gave no bound a testbench can
+       check.
+     - minor
+     - Within two rounds, under 500 ns.
+     - bench ``triggered``
+   * - S14
+     - The specification offered no check that needs no cycle timing.
+     - note
+     - Once idle, the flag is 1 exactly when the capture's stream holds a
+       data or gap record with its trigger bit set.
+     - bench ``triggered``
+   * - S15
+     - The ``cap_rst_n`` case did not say that a round in flight can
+       complete during the reset with the value from before it.
+     - note
+     - Added to the case.
+     - bench ``triggered`` (resets in each cycle of a round)
+   * - S16
+     - The island size (about 140 um2, not 125), the count and the area
+       that the 1% to 2% refer to were loose.
+     - minor
+     - The plan gives the measured count, size and share of the placed
+       standard-cell area.
+     - the spare revision's own checks
+   * - S17
+     - "SRAM halo" was not defined, and a wide reading would exclude the
+       band where the capture control and register file sit.
+     - minor
+     - The plan defines the halo that the spares keep from the SRAMs.
+     - the spare revision's own checks
+   * - S18
+     - The used flops keep their ``spare_*`` names, while the crossing list
+       and equivalence name RTL registers.
+     - minor
+     - The crossing entry of the metal revision names the patched
+       instances, and the equivalence checks match renamed registers.
+     - sign-off ``crossings``, ``equiv`` and ``rtl`` on the metal revision
+   * - S19
+     - Unused spares have tied clocks and open outputs, which structure
+       checks may flag.
+     - note
+     - Unused spares are told apart by their tied state, not by name, since
+       used spares keep theirs.
+     - the spare revision's sign-off
+   * - S20
+     - The plan's floorplan table gives some lane and slice x positions
+       that differ from the routed database by up to 21 um.
+     - minor
+     - open
+     - the floorplan check
+   * - S21
+     - The specification did not say what the spare revision shows at its
+       ports.
+     - note
+     - It behaves as the production revision (ID 0x5343_5501, ``STATUS``
+       bit 4 at 0).
+     - sign-off ``equiv`` and ``rtl`` of the spare revision against the
+       released RTL
+   * - S22
+     - Setup slack near the islands is thin (+0.008 ns at ss), and tie
+       routes nearby change coupling.
+     - note
+     - Only the tie nets are routed, with every other net held.
+     - sign-off ``slack`` on the spare revision
 
 Weaknesses found later
 ----------------------

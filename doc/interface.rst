@@ -562,12 +562,20 @@ except the two differences below.
 ``TRIGGERED`` is 1 once the current capture has taken or dropped a kept
 vector with ``st_trigger`` set. A trigger vector is always kept, and it is
 never folded, so a vector that is coded or dropped in overflow sets it, and a
-vector that is ignored does not. The flag is a capture-side value like
-``STATUS`` bits 2:0. It is cleared by the capture reset and from the first
-cycle of each sweep, and it stays 1 after the capture stops until the next
-sweep starts. It is brought over by the same repeating transfer as bits 2:0,
-so it lags by up to one transfer round and follows their rules in each reset.
-In the fabric domain it reads 0 after ``hresetn``.
+vector that is ignored does not. Once the capture side is idle, the flag is
+1 exactly when the capture's word stream holds a data record or a gap record
+with its trigger bit set.
+
+The flag is a capture-side value like ``STATUS`` bits 2:0. It is cleared by
+the capture reset, and at the end of the first cycle of each sweep together
+with the counts, and it stays 1 after the capture stops until the next sweep
+starts. It is brought over by the same repeating transfer as bits 2:0 and
+follows their rules in each reset, so a change on the capture side reaches
+the register within two rounds, under 500 ns. In the fabric domain it reads
+0 after ``hresetn``.
+
+The spare-cell revision ``dufftown_scu_spare`` behaves exactly as the
+production revision: ``ID`` reads 0x5343_5501 and ``STATUS`` bit 4 reads 0.
 
 The capture side sets its flag two cycles after the trigger vector is
 registered at the ports (the edge after the vector is taken or dropped). The
@@ -581,8 +589,8 @@ the old value, and the next round carries the new one.
      - ``TRIGGERED``
    * - trigger vector while capture is idle, stopping or in the sweep,
        including the first cycle of a sweep
-     - the vector is ignored and the flag keeps its value, which is 0 from
-       the first sweep cycle on
+     - the vector is ignored. The flag keeps its value, except that the
+       sweep clears it at the end of its first cycle
    * - trigger vector taken in the first active cycle after the sweep
      - 1
    * - trigger vector dropped in overflow
@@ -593,13 +601,16 @@ the old value, and the next round carries the new one.
      register
      - that round carries 0, the next round carries 1
    * - capture stopped after a trigger, then started again
-     - 1 while idle, 0 from the first cycle of the new sweep, seen in the
-       register one round later
+     - 1 while idle, 0 after the first cycle of the new sweep. A round that
+       loads in that first cycle still carries 1 with ``BUSY`` = 1, and the
+       next round carries 0
    * - ``cap_rst_n`` alone, in any cycle of a transfer
      - the flag is cleared with the capture domain. The holding register
        keeps its value through the reset, so the register reads the value
        last transferred until the first round after the reset, which carries
-       0
+       0. A round already in flight when the reset starts can complete
+       during the reset and carries the value from before it, so the
+       register may change while ``CAP_RESET`` is 1
    * - ``hresetn`` alone, in any cycle of a transfer
      - reads 0 from the reset. The capture side keeps its flag, so the first
        round after the reset brings back 1 if the capture had taken a trigger

@@ -605,7 +605,7 @@ as one input of the new gate.
      - ``a21oi_1``, ``nor2_1``
      - ``cap_clk``
    * - ``slot_trigger`` carried from the qualifier to the capture control
-     - ``buf_4``
+     - 2 ``buf_4``
      - ``cap_clk``
    * - flag, and its status holding bit with a load mux
      - 2 ``sdfrtp_1``, ``mux2_1``
@@ -620,23 +620,35 @@ as one input of the new gate.
      - 2 ``xor2_1``
      - ``hclk``
 
-That is 14 cells: three flops, three ``mux2_1``, two ``xor2_1``, two
-``nor2_1`` and one each of ``nand2_1``, ``inv_2``, ``a21oi_1`` and ``buf_4``,
-plus delay cells wherever hold needs them. The capture-side cells use the
-islands by the capture control, the fabric-side cells the islands by the
-register file. ``slot_trigger`` is driven from the middle of the block, so
-the ``buf_4`` of the island nearest its flop drives the long wire to the
-capture control.
+That is 15 cells: three flops, three ``mux2_1``, two ``xor2_1``, two
+``nor2_1``, two ``buf_4`` and one each of ``nand2_1``, ``inv_2`` and
+``a21oi_1``, plus delay cells wherever hold needs them. The capture-side
+cells use the islands by the capture control, the fabric-side cells the
+islands by the register file. ``slot_trigger`` leaves its flop in the middle
+of the block, 1.3 mm from the capture control. One ``buf_4`` alone would
+drive about 0.23 pF of wire, close to the 1.0 ns transition limit at ss, so
+the ``buf_4`` of the island nearest the flop and another half way each
+drive about 650 um. Antenna rules on these wires are met by layer changes,
+since a metal change can add no diode.
 
 Each new flop takes a leaf of the clock tree first and its island second.
 The frozen tree's worst clock pin is at 149.1 ps of the 150 ps limit at tt,
 and nothing may be resized, so the leaf must have slew headroom with the
-added pin and wire. The flag and its holding bit share the leaf of the
-capture control's status flops, and the copy the leaf of the register file's
-status copies, so that the hold paths between them and to their chain
-neighbours see little skew. The flag and its holding bit join the chain of
-the capture control's status holding register, and the copy joins chain 15
-beside the register file's status copies.
+added pin and wire. The capture control's leaves are small (a ``buf_2`` with
+four to seven sinks, about 90 to 110 ps at tt), and a leaf reaches 150 ps at
+about 29 fF, so each leaf can take two flops with about 30 um of wire. The
+flag and its holding bit take the leaf with the most headroom, the one of
+the ACTIVE status holding bit (86 ps), from the island nearest its buffer.
+On the chain they go between that bit and the word count bit that follows
+it, which share the leaf. The fabric copy takes the leaf of the register
+file's OVERFLOW copy and goes after it on chain 15. The leaves of
+``sweep``, ``vector_taken`` and ``vector_dropped`` arrive within 15 ps of the
+flag's.
+
+The flag is reset with the capture control, from the reset net of
+``sweep``. The holding bit has no reset, as in the RTL, so its ``RESET_B``
+goes to the island's tie-high output. The fabric copy takes the ``hresetn``
+net of the register file's status copies.
 
 New paths and their budgets
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -657,5 +669,18 @@ New paths and their budgets
    * - ``ahb_haddr`` to ``hrdata[4]`` and ``hrdata[1:0]``
      - the 10 ns input budget within the 20 ns ``hclk`` cycle, less 0.6 ns
        uncertainty
+   * - hold into the flag from ``sweep`` (one ``nor2_1``),
+       ``vector_taken`` and ``vector_dropped``
+     - hold at ff with 60 ps, across leaves within 15 ps
+   * - ``transfer_load`` and ``transfer_done`` into the load muxes, and the
+       copy into ``hrdata[4]``
+     - one cycle of each clock, as the other status bits
+   * - the nets that gain a pin (the read selects, ``transfer_load``,
+       ``transfer_done``, ``sweep``, the reset and scan-enable nets)
+     - their paths as signed off, with the new wire
+   * - the two ``slot_trigger`` stretches
+     - 1.0 ns transition at ss
+   * - recovery and removal of the flag and the copy
+     - as the other flops of their resets, at ss and ff
    * - scan paths through the new flops
      - the shift mode's 40 ns, and hold at ff with 60 ps
