@@ -24,6 +24,8 @@ all: ci
 -include tools/handoff.mk
 -include tools/sim.mk
 -include tools/eco.mk
+include eco/metal.mk
+-include tools/metal.mk
 
 # reference model
 model-test:
