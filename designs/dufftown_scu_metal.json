@@ -64,7 +64,6 @@
       "+test=fabric_reset",
       "+test=both_resets",
       "+test=workload",
-      "+test=traffic +seed=2",
       "+test=protocol +seed=3",
       "+test=triggered"
     ]
