@@ -24,8 +24,10 @@ all: ci
 -include tools/handoff.mk
 -include tools/sim.mk
 -include tools/eco.mk
+-include tools/spare.mk
 include eco/metal.mk
 -include tools/metal.mk
+-include tools/metal_eco.mk
 
 # reference model
 model-test:
