@@ -173,8 +173,10 @@ ci:
 
 # Every result from a clean checkout: the base revision to GDS with its whole
 # sign-off, then the production ECO on the base's routed database with its
-# own, then the speed grade's layout with its own, and the project's own
-# checks of what sign-off does not measure
+# own, then the speed grade's layout, the spare-cell stage on the production
+# database and the metal change on the spare revision's, each with its own,
+# the project's own checks of what sign-off does not measure, and the three
+# released layouts byte for byte
 signoff-power-sources: build/layout/final.def
 	$(PYTHON) scripts/power_sources.py build/layout/final.def signoff/power_sources.toml
 	git diff --exit-code signoff/power_sources.toml
@@ -191,8 +193,36 @@ signoff: finish
 	signoff run $(FAST_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_fast || status=1; \
 	$(MAKE) fast-xcheck fast-scan-shift fast-check-floorplan fast-check-routed fast-check-targets fast-eco-checks \
 	  fast-equiv-routed || status=1; \
-	$(MAKE) signoff-clock-reports || status=1; \
+	$(MAKE) spare || status=1; \
+	signoff run signoff/$(TOP)_spare.toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_spare || status=1; \
+	$(MAKE) spare-checks spare-scan-shift spare-equiv-routed || status=1; \
+	$(MAKE) metal-sources metal-synth metal-eco || status=1; \
+	signoff run signoff/$(TOP)_metal.toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_metal || status=1; \
+	$(MAKE) metal-scan-shift metal-equiv-routed || status=1; \
+	$(MAKE) released-layouts signoff-clock-reports || status=1; \
 	exit $$status
+
+# The three released layouts, byte for byte
+released-layouts:
+	sha256sum -c runs/released-layouts.sha256
+
+# Scan shift and the routed netlist's equivalence on the two revisions with
+# spare cells, the metal revision's against its patched RTL
+.PHONY: released-layouts spare-scan-shift spare-equiv-routed metal-scan-shift metal-equiv-routed
+spare-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_DIR=build/spare/scan SCAN_NETLIST=build/spare/layout/final.v
+
+spare-equiv-routed:
+	test -f build/spare/layout/final.v
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=build/spare/layout/final.v EQUIV_DIR=build/spare/equiv_routed
+
+metal-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_DIR=build/metal/scan SCAN_NETLIST=build/metal/layout/final.v
+
+metal-equiv-routed: $(METAL_RTL)
+	test -f build/metal/layout/final.v
+	$(MAKE) --no-print-directory equiv RTL="$(METAL_RTL)" EQUIV_NETLIST=build/metal/layout/final.v \
+	  EQUIV_STAGES=build/metal/synth/stages EQUIV_DIR=build/metal/equiv_routed
 
 # The clock report of each configuration, on its final layout and sign-off's
 # parasitics, per domain, window and SRAM at each corner (build/clock_report)
@@ -204,9 +234,17 @@ signoff-clock-reports:
 	$(MAKE) clock-report CLOCK_LAYOUT=build/fast/eco/layout CLOCK_PARASITICS=build/signoff/$(TOP)_fast/parasitics \
 	  CLOCK_SDC=constraints/fast/func.sdc CLOCK_REPORT_GROUPS=$(abspath scripts/fast_clock_groups.tcl) \
 	  CLOCK_OUT=build/clock_report/fast || status=1; \
+	$(MAKE) clock-report CLOCK_LAYOUT=build/spare/layout CLOCK_PARASITICS=build/signoff/$(TOP)_spare/parasitics \
+	  CLOCK_SDC=build/eco/constraints/func.sdc CLOCK_OUT=build/clock_report/spare || status=1; \
+	CLOCK_REPORT_LEAVES="$(METAL_CLOCK_LEAVES)" $(MAKE) clock-report CLOCK_LAYOUT=build/metal/layout \
+	  CLOCK_PARASITICS=build/signoff/$(TOP)_metal/parasitics CLOCK_SDC=build/eco/constraints/func.sdc \
+	  CLOCK_REPORT_GROUPS=$(abspath scripts/leaf_clock_groups.tcl) CLOCK_OUT=build/clock_report/metal || status=1; \
 	exit $$status
 
-# Release 1.0: sign-off's release bars on both configurations, after make
+# The clock nets of the metal revision that gained a sink
+METAL_CLOCK_LEAVES = clknet_10_56__f_cap_clk metal_capture_clock clknet_leaf_1_hclk
+
+# Releases: sign-off's release bars on every configuration, after make
 # signoff has built them; nothing may be open
 release:
 	status=0; \
@@ -214,6 +252,10 @@ release:
 	signoff run signoff/$(TOP)_eco.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_eco_release \
 	  || status=1; \
 	signoff run $(FAST_CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_fast_release || status=1; \
+	signoff run signoff/$(TOP)_spare.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_spare_release \
+	  || status=1; \
+	signoff run signoff/$(TOP)_metal.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_metal_release \
+	  || status=1; \
 	exit $$status
 
 clean:
