@@ -21,6 +21,14 @@ HANDOFF_FAST_ODB ?= $(HANDOFF_FAST_LAYOUT)/results/sky130hd/dufftown_scu/base/6_
 HANDOFF_FAST_CONSTRAINTS ?= constraints/fast
 HANDOFF_FAST_SIGNOFF ?= build/signoff/dufftown_scu_fast
 
+# The spare-cell revision and the metal revision, production constraints
+HANDOFF_SPARE_LAYOUT ?= build/spare/layout
+HANDOFF_SPARE_ODB ?= $(HANDOFF_SPARE_LAYOUT)/results/sky130hd/dufftown_scu/base/6_final.odb
+HANDOFF_SPARE_SIGNOFF ?= build/signoff/dufftown_scu_spare
+HANDOFF_METAL_LAYOUT ?= build/metal/layout
+HANDOFF_METAL_ODB ?= $(HANDOFF_METAL_LAYOUT)/results/sky130hd/dufftown_scu/base/6_final.odb
+HANDOFF_METAL_SIGNOFF ?= build/signoff/dufftown_scu_metal
+
 # Corners as the flow, sign-off and the kit name them
 HANDOFF_CORNERS = slow:slow:ss_100C_1v60 typ:typical:tt_025C_1v80 fast:fast:ff_n40C_1v95
 CELL_TIMING = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -37,9 +45,9 @@ HANDOFF_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 HANDOFF_SCRIPTS = $(LAYOUT_SCRIPTS)
 
-.PHONY: handoff handoff-base handoff-production handoff-fast clock-report
+.PHONY: handoff handoff-base handoff-production handoff-fast handoff-spare handoff-metal clock-report
 
-handoff: handoff-base handoff-production handoff-fast
+handoff: handoff-base handoff-production handoff-fast handoff-spare handoff-metal
 
 handoff-base: HANDOFF_REVISION = base
 handoff-base: HANDOFF_LAYOUT = $(HANDOFF_BASE_LAYOUT)
@@ -68,6 +76,24 @@ handoff-fast: HANDOFF_SCRIPTS = flow/fast
 handoff-fast: CLOCK_REPORT_GROUPS = $(abspath scripts/fast_clock_groups.tcl)
 handoff-fast: $(addprefix $(HANDOFF_FAST_LAYOUT)/,final.gds final.v final.def) $(HANDOFF_FAST_ODB) \
   $(HANDOFF_FAST_CONSTRAINTS)/func.sdc $(HANDOFF_FAST_CONSTRAINTS)/shift.sdc scripts/clock_report.tcl
+	$(handoff_views)
+
+handoff-spare: HANDOFF_REVISION = spare
+handoff-spare: HANDOFF_LAYOUT = $(HANDOFF_SPARE_LAYOUT)
+handoff-spare: HANDOFF_ODB = $(HANDOFF_SPARE_ODB)
+handoff-spare: HANDOFF_CONSTRAINTS = $(HANDOFF_PRODUCTION_CONSTRAINTS)
+handoff-spare: HANDOFF_SIGNOFF = $(HANDOFF_SPARE_SIGNOFF)
+handoff-spare: $(addprefix $(HANDOFF_SPARE_LAYOUT)/,final.gds final.v final.def) $(HANDOFF_SPARE_ODB) \
+  $(HANDOFF_PRODUCTION_CONSTRAINTS)/func.sdc $(HANDOFF_PRODUCTION_CONSTRAINTS)/shift.sdc scripts/clock_report.tcl
+	$(handoff_views)
+
+handoff-metal: HANDOFF_REVISION = metal
+handoff-metal: HANDOFF_LAYOUT = $(HANDOFF_METAL_LAYOUT)
+handoff-metal: HANDOFF_ODB = $(HANDOFF_METAL_ODB)
+handoff-metal: HANDOFF_CONSTRAINTS = $(HANDOFF_PRODUCTION_CONSTRAINTS)
+handoff-metal: HANDOFF_SIGNOFF = $(HANDOFF_METAL_SIGNOFF)
+handoff-metal: $(addprefix $(HANDOFF_METAL_LAYOUT)/,final.gds final.v final.def) $(HANDOFF_METAL_ODB) \
+  $(HANDOFF_PRODUCTION_CONSTRAINTS)/func.sdc $(HANDOFF_PRODUCTION_CONSTRAINTS)/shift.sdc scripts/clock_report.tcl
 	$(handoff_views)
 
 # One revision: every timing model in a session of its own, because with
