@@ -2,21 +2,21 @@
 # Roles take the free spare of their kind nearest to the anchor
 
 # slot_trigger from the qualifier's slot register to the capture control,
-# 1.3 mm away, in two buffered stretches
+# 1.3 mm away, in two buffered stretches, the second down the channel
 cell trigger_buffer buf_4 u_qualifier.slot_trigger$_DFF_P_
 cell trigger_repeater buf_4 1769.85,354.96
 
 # capture-side flag and its status holding bit, in the island nearest the
-# capture control, 250 um west of it, clocked by a branch of their own from
-# the capture control's clock net
-cell kept_nor nor2_1 1788.25,112.88
-cell kept_inv inv_2 1788.25,112.88
-cell flag_aoi a21oi_1 1788.25,112.88
-cell flag_nor nor2_1 1788.25,112.88
-cell flag sdfrtp_1 1788.25,112.88
-cell holding_mux mux2_1 1788.25,112.88
-cell holding sdfrtp_1 1788.25,112.88
-cell capture_clock_buffer buf_4 1788.25,112.88
+# capture control, 200 um west of it at the foot of the channel, clocked by a
+# branch of their own from the capture control's clock net
+cell kept_nor nor2_1 1790.55,77.52
+cell kept_inv inv_2 1790.55,77.52
+cell flag_aoi a21oi_1 1790.55,77.52
+cell flag_nor nor2_1 1790.55,77.52
+cell flag sdfrtp_1 1790.55,77.52
+cell holding_mux mux2_1 1790.55,77.52
+cell holding sdfrtp_1 1790.55,77.52
+cell capture_clock_buffer buf_4 1790.55,77.52
 
 # fabric-side copy
 cell copy_mux mux2_1 1790.55,77.52
@@ -79,8 +79,8 @@ connect holding SCD metal_triggered
 connect g_lane\[1\].u_lane.u_window.entry\[32\]\[10\]$_DFFE_PP0P_ SCD metal_status_triggered
 
 # fabric copy, loaded with transfer_done, reset by hresetn, on the leaf and
-# chain of the OVERFLOW copy, after it; the island nearest the register file
-# is 300 um west of it
+# chain of the OVERFLOW copy, after it, in the same island, 300 um west of
+# the register file
 connect copy_mux S _010084_
 connect copy_mux A0 metal_fabric_triggered
 connect copy_mux A1 metal_status_triggered
