@@ -29,13 +29,14 @@ $(METAL_ECO_WORK)/edit.def: $(METAL_ECO_WORK)/picks.txt
 
 # The router's copy holds every net but the changed ones. With
 # METAL_ECO_NEIGHBOURS=1 the nets whose wiring crowds the patched cells and pins
-# are released as well.
+# are released as well, with METAL_ECO_NEIGHBOURS=cells those over the
+# patched cells alone.
 # METAL_ECO_RELEASE lists points (x,y in um) where the held wiring shuts
 # the changed nets in, and the nets with met1 or met2 within 1.5 um of one
 # are released too.
 METAL_ECO_NEIGHBOURS ?= 0
 METAL_ECO_RELEASE ?=
-METAL_ECO_HOLD_CELLS = $(if $(filter 1,$(METAL_ECO_NEIGHBOURS)),$(METAL_ECO_WORK)/cells.txt,/dev/null)
+METAL_ECO_HOLD_CELLS = $(if $(filter 1 cells,$(METAL_ECO_NEIGHBOURS)),$(METAL_ECO_WORK)/cells.txt,/dev/null)
 METAL_ECO_HOLD_PINS = $(if $(filter 1,$(METAL_ECO_NEIGHBOURS)),$(METAL_ECO_WORK)/pins.txt,$(METAL_ECO_WORK)/release.txt)
 
 $(METAL_ECO_WORK)/release.txt: FORCE
