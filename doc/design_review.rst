@@ -529,6 +529,21 @@ is listed with what covers it so far.
        crowded junction, regions) again before detailed routing.
      - floorplan check and global route of the utilization attempts;
        ``runs/fast-utilization.rst``
+   * - W8
+     - Spares added after routing with every other net held find no place
+       where the block is busiest. A spare flop carries met1 of its own
+       across the cell, the router ran met1 freely over fill cells, and in
+       the south channel under the staging block no free run keeps a flop
+       clear. The islands nearest the register file and capture control
+       stand 186 to 361 um from them, points of the rows lie up to 415 um
+       from an island, and the metal change's 40 nets then meet at one
+       channel's foot, where they leave 6 router violations.
+     - serious
+     - open. Spares must be placed with the standard cells, before routing,
+       in a production layout of its own; the spare revision as built
+       serves changes away from the south channel.
+     - spare revision's own checks; ``runs/spare-stage.rst``,
+       ``runs/metal-eco.rst``
 
 Changes from closure
 --------------------

@@ -422,6 +422,51 @@ from the base for the chip: the mean ``cap_clk`` arrival (5.164 against
 4.740 ns at ss), the timing models at 8.0 ns, the pins' transition limit
 of 1.0 ns, and the power on the workload (463.1 mW at tt against 405.5 mW).
 
+Spare cells and the metal revision
+----------------------------------
+
+The spare-cell revision ``dufftown_scu_spare`` is the production revision
+with 1,391 spare cells in 89 islands, placed in sites that fill cells held.
+Its register map, ports, pins, outline, macros, grid, clock tree and every
+functional cell and net are the production revision's, as sign-off's frozen
+check confirms; only the tie nets of the islands are new wiring. Its
+constraints are the production revision's (``build/eco/constraints``), its
+sign-off configuration ``signoff/dufftown_scu_spare.toml`` and its views
+``build/handoff/spare`` (``make handoff-spare``). Every spare input is tied
+low, every output is open, and every spare is ``dont_touch``; the unused
+spare flops are on no scan chain, so the chains are the production
+revision's. Its LEF, written by ``make handoff-spare``, is byte for byte
+the production revision's, and its timing models have the same pins and
+arcs, with the values of its own extraction.
+
+.. list-table:: Spares left for a change (all of them, in the spare revision)
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - ``sdfrtp_1``
+     - 186
+   * - ``nand2_1``, ``nor2_1``, ``xor2_1``, ``inv_2``
+     - 186 each
+   * - ``mux2_1``, ``a21oi_1``, ``buf_4``, ``dlygate4sd3_1``
+     - 93 each
+   * - ``conb_1``
+     - 89
+
+Each island's place and mix is in ``build/spare/islands.txt``, which
+``make spare`` writes. The islands lie in the channels and bands between the
+SRAMs and along the west and east edges, but none in the south channel
+under the staging block: the nearest to the register file and the capture
+control are the double islands at (1790.6, 77.5) and (1788.3, 112.9) um, 200
+to 300 um west of them, and at (2498.9, 379.4) um on the east edge.
+
+The metal revision ``dufftown_scu_metal`` would read 0x5343_5502 at ``ID``
+and add ``STATUS`` bit 4 ``TRIGGERED`` (Dufftown-SCU interface, section
+Metal revision). Its RTL, model, testbenches and sign-off configuration are
+in the repository and pass their checks, but its layout is not built: the
+metal change's nets do not route with every other net held
+(``runs/metal-eco.rst``), so it has no views.
+
 Views
 -----
 

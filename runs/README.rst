@@ -449,3 +449,47 @@ cells (macros excluded). A dash means the stage did not produce the figure.
      - 0
      - 1,022,073 / 1,022,304 / 1,086,050
      - ``release-1.1.rst``
+   * - metal-function (``--only lock,design,bench,coverage,mutants`` on
+       the metal configuration)
+     - 2ce966c
+     - function checks PASS; coverage 99.63% of lines, mutants 27 of 30
+     -
+     -
+     -
+     -
+     -
+     - 806,240 synthesized (patched RTL)
+     - ``release-1.2.rst``
+   * - spare-stage (``make spare spare-checks spare-signoff-check``)
+     - e8aa8ae
+     - 89 islands, 1,391 spares, tie nets routed with every other net held;
+       own checks pass but two listed aims; ``--only
+       slack,electrical,frozen`` PASS
+     - +0.0077
+     - 0
+     - +0.057
+     -
+     - 0 added (13 before and after)
+     - 1,035,322
+     - ``spare-stage.rst``
+   * - spare-final (whole sign-off of the spare revision, ``--record``)
+     - 6c21086, layout of e8aa8ae
+     - SIGNOFF PASS, 30 checks
+     - +0.0077
+     - 0
+     - +0.057
+     -
+     - 0
+     - 1,035,322
+     - ``release-1.2.rst``
+   * - metal-eco 1 to 8 (``make metal-eco``)
+     - 2b52fe8 (attempt 6)
+     - held route and splice; the import step stops on router violations
+       between changed nets (6 at best)
+     -
+     -
+     -
+     -
+     - 6 added
+     -
+     - ``metal-eco.rst``

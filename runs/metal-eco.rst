@@ -5,7 +5,7 @@ The metal revision is the spare revision with ``STATUS.TRIGGERED`` and the new
 ``ID`` made in metal. ``eco/metal/patch.txt`` gives the patch: 16 cells on
 nets that the routed netlist already has, the free spare of each kind nearest
 to an anchor. ``scripts/metal_patch.py`` moves the pins on DEF text, and the
-router joins the 41 changed nets in a copy where every other net is special
+router joins the 40 changed nets in a copy where every other net is special
 wiring (``make metal-eco``). The layout is not finished: every attempt left
 shorts between changed nets, and the import step stops on them.
 

@@ -44,3 +44,18 @@ dufftown_scu_fast,setup_slack_ns,0.069564
 dufftown_scu_fast,synth_cells,71232
 dufftown_scu_fast,timed_endpoints,105009
 dufftown_scu_fast,wire_length_um,4.95092e+06
+dufftown_scu_spare,bench_cycles,6855
+dufftown_scu_spare,bench_vectors_per_kcycle,1000
+dufftown_scu_spare,cell_area_um2,1.03532e+06
+dufftown_scu_spare,core_area_um2,4.87476e+06
+dufftown_scu_spare,die_area_um2,4.92364e+06
+dufftown_scu_spare,excepted_endpoints,21628
+dufftown_scu_spare,exceptions,16
+dufftown_scu_spare,hold_slack_ns,0.057241
+dufftown_scu_spare,max_delays_ns,29.259
+dufftown_scu_spare,period_ns,9.259
+dufftown_scu_spare,power_mw,405.575
+dufftown_scu_spare,setup_slack_ns,0.007746
+dufftown_scu_spare,synth_cells,69147
+dufftown_scu_spare,timed_endpoints,101874
+dufftown_scu_spare,wire_length_um,4.97747e+06
