@@ -620,9 +620,10 @@ as one input of the new gate.
      - 2 ``xor2_1``
      - ``hclk``
 
-That is 15 cells: three flops, three ``mux2_1``, two ``xor2_1``, two
-``nor2_1``, two ``buf_4`` and one each of ``nand2_1``, ``inv_2`` and
-``a21oi_1``, plus delay cells wherever hold needs them. The capture-side
+With the clock branch below, that is 16 cells: three flops, three
+``mux2_1``, two ``xor2_1``, two ``nor2_1``, three ``buf_4`` and one each of
+``nand2_1``, ``inv_2`` and ``a21oi_1``, plus delay cells wherever hold needs
+them. The capture-side
 cells use the islands by the capture control, the fabric-side cells the
 islands by the register file. ``slot_trigger`` leaves its flop in the middle
 of the block, 1.3 mm from the capture control. One ``buf_4`` alone would
@@ -637,13 +638,14 @@ and nothing may be resized, so the leaf must have slew headroom with the
 added pin and wire. The capture control's leaves are small (a ``buf_2`` with
 four to seven sinks, about 90 to 110 ps at tt), and a leaf reaches 150 ps at
 about 29 fF, so each leaf can take two flops with about 30 um of wire. The
-flag and its holding bit take the leaf with the most headroom, the one of
-the ACTIVE status holding bit (86 ps), from the island nearest its buffer.
-On the chain they go between that bit and the word count bit that follows
-it, which share the leaf. The fabric copy takes the leaf of the register
-file's OVERFLOW copy and goes after it on chain 15. The leaves of
-``sweep``, ``vector_taken`` and ``vector_dropped`` arrive within 15 ps of the
-flag's.
+spare revision has no island that near (its nearest to the capture control
+stands 200 um west, at the foot of the channel between the SRAM columns), so
+the flag and its holding bit take a branch of their own: a spare ``buf_4``
+on the capture control's clock net (a ``clkbuf_16`` that drives its
+leaves), beside the two flops. On the chain they go between two window flops
+of lane 1 beside the island, and their scan enable and the flag's reset come
+from nets beside it. The fabric copy takes the leaf of the register file's
+OVERFLOW copy (a ``buf_12`` with 15 sinks) and goes after it on chain 15.
 
 The flag is reset with the capture control, from the reset net of
 ``sweep``. The holding bit has no reset, as in the RTL, so its ``RESET_B``
