@@ -647,8 +647,8 @@ of lane 1 beside the island, and their scan enable and the flag's reset come
 from nets beside it. The fabric copy takes the leaf of the register file's
 OVERFLOW copy (a ``buf_12`` with 15 sinks) and goes after it on chain 15.
 
-The flag is reset with the capture control, from the reset net of
-``sweep``. The holding bit has no reset, as in the RTL, so its ``RESET_B``
+The flag is reset with the capture domain, from the net of its reset tree
+beside the island. The holding bit has no reset, as in the RTL, so its ``RESET_B``
 goes to the island's tie-high output. The fabric copy takes the ``hresetn``
 net of the register file's status copies.
 
