@@ -27,6 +27,10 @@ What was run
        metal-synth metal-equiv``
      - 53 model tests pass; three unit testbenches pass; 69,875 cells
        synthesized; equivalence proved (18,127 registers)
+   * - ``ci-probe``
+     - the five new CI steps in a clean clone of commit e851ed7 with an
+       empty home
+     - all pass
    * - ``spare-stage``
      - ``make spare spare-checks spare-signoff-check`` (``runs/spare-stage.rst``)
      - stage built; own checks pass but two listed aims; ``--only
@@ -42,8 +46,10 @@ What was run
      - ``make metal-eco``, eight attempts (``runs/metal-eco.rst``)
      - not built: at best 6 router violations between changed nets
    * - ``handoff-spare``
-     - ``make handoff-spare``
-     - views written; LEF byte for byte the production revision's
+     - ``make handoff-spare``, 4 min 20 s, from run ``spare-final``
+     - views written to ``build/handoff/spare``; LEF byte for byte the
+       production revision's; timing models with the same pins and arcs;
+       clock report ``cap_clk`` mean 4.756 ns, skew 0.750 ns at ss
 
 Not run
 -------
