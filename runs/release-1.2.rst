@@ -28,7 +28,7 @@ What was run
      - 53 model tests pass; three unit testbenches pass; 69,875 cells
        synthesized; equivalence proved (18,127 registers)
    * - ``ci-probe``
-     - the five new CI steps in a clean clone of commit e851ed7 with an
+     - the five new CI steps in a clean clone of commit 0d84a23 with an
        empty home
      - all pass
    * - ``spare-stage``
