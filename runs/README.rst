@@ -493,3 +493,13 @@ cells (macros excluded). A dash means the stage did not produce the figure.
      - 6 added
      -
      - ``metal-eco.rst``
+   * - spare-release (``--release`` on the spare revision)
+     - 0d84a23, layout of e8aa8ae
+     - SIGNOFF PASS, 31 checks
+     - +0.0077
+     - 0
+     - +0.057
+     -
+     - 0
+     - 1,035,322
+     - ``release-1.2.rst``

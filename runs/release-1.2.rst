@@ -41,7 +41,9 @@ What was run
      - SIGNOFF PASS, 30 checks, 31 min
    * - ``spare-release``
      - ``--release`` on the spare revision, in the working tree
-     - see below
+       (``runs/excerpts/spare-release.txt``)
+     - SIGNOFF PASS, 31 checks (``record`` within 2% of the recorded
+       figures), 44 min
    * - ``metal-eco``
      - ``make metal-eco``, eight attempts (``runs/metal-eco.rst``)
      - not built: at best 6 router violations between changed nets

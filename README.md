@@ -90,7 +90,7 @@ the synthesis and equivalence of its patched RTL; it has no layout.
 
 | Target | Required | Base revision (`base-final`, 3a42c6e) | Production revision (`clean-bc8eb19`, bc8eb19) | Speed grade `dufftown_scu_fast` (`fast-final`, layout of 6caa484) | Spare-cell revision `dufftown_scu_spare` (`spare-final`, layout of e8aa8ae) | Metal revision `dufftown_scu_metal` (`metal-function`, 2ce966c) |
 | --- | --- | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`clean-bc8eb19`, as in `base-final`); `--release` PASS, 30 checks (`base-release`), and 29 with `lock` not applicable in the clean checkout (`clean-bc8eb19-release`) | SIGNOFF PASS, 30 checks (`clean-bc8eb19`); `--release` PASS, 30 checks (`clean-bc8eb19-release`) | SIGNOFF PASS, 30 checks (`fast-final`); `--release` PASS, 30 checks (`fast-release`); the project's own checks pass, the starting utilization only as listed in `signoff/pending` | SIGNOFF PASS, 30 checks (`spare-final`); `--release`: see `runs/release-1.2.rst`; own checks pass but the two listed in `signoff/pending` | layout not built (`metal_eco_route` in `signoff/pending`); function checks `lock`, `design`, `bench`, `coverage`, `mutants` PASS |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`clean-bc8eb19`, as in `base-final`); `--release` PASS, 30 checks (`base-release`), and 29 with `lock` not applicable in the clean checkout (`clean-bc8eb19-release`) | SIGNOFF PASS, 30 checks (`clean-bc8eb19`); `--release` PASS, 30 checks (`clean-bc8eb19-release`) | SIGNOFF PASS, 30 checks (`fast-final`); `--release` PASS, 30 checks (`fast-release`); the project's own checks pass, the starting utilization only as listed in `signoff/pending` | SIGNOFF PASS, 30 checks (`spare-final`); `--release` PASS, 31 checks (`spare-release`, in the working tree); own checks pass but the two listed in `signoff/pending` | layout not built (`metal_eco_route` in `signoff/pending`); function checks `lock`, `design`, `bench`, `coverage`, `mutants` PASS |
 | Capture clock | 108 MHz (9.259 ns) | setup WNS +0.008 ns at ss | setup WNS +0.008 ns at ss (`clean-bc8eb19`) | 125 MHz (8.0 ns): setup WNS +0.070 ns at ss | setup WNS +0.0077 ns at ss | not built |
 | Fabric clock | 50 MHz, asynchronous | met; crossings bounded, `crossings` PASS | `crossings` PASS | `crossings` PASS | `crossings` PASS | not built |
 | Scan shift | 25 MHz, 16 chains | met in sign-off's shift mode; 16 chains of 18,110 flops shifted end to end | met in sign-off's shift mode; no flop changed, the shift bench ran on the base netlist only | met in sign-off's shift mode; 16 chains of 18,882 flops shifted end to end on the ECO's netlist, both ends of each chain by their pins | 16 chains of 18,110 flops shifted end to end; the 186 unused spare flops on none | not built |
@@ -125,7 +125,8 @@ the design review table; record `runs/release-1.2.rst`):
   mutants caught; the four survivors are the released revisions' own), and
   its synthesized netlist is proved equal to it. CI runs all of these.
 - The spare-cell revision is signed off: SIGNOFF PASS, 30 checks (run
-  `spare-final`), with `frozen` against the production revision (1,391
+  `spare-final`), and `--release` passes (run `spare-release`, 31 checks,
+  in the working tree), with `frozen` against the production revision (1,391
   cells added, none removed, moved or resized), the routed netlist proved
   equal to the RTL and the scan shift through all 16 chains. Its own checks
   pass but for two aims open in `signoff/pending`: the farthest point of
