@@ -302,11 +302,10 @@ sign-off, own checks, scan shift and proof, then the metal change
 are those of `runs/released-layouts.sha256`, and ends with the clock report
 of each configuration in `build/clock_report` (2 h 28 min on 15 cores in run
 `clean-ea38fc2`, before the clock reports, which take about 5 minutes). `make release` then runs sign-off's release bars
-on the three configurations. `make handoff` writes the views of all five (the metal revision's fail
-while its layout is not built)
+on the five configurations. `make handoff` writes the views of all five
 (GDS, LEF, Liberty at ss, tt and ff each in a session of its own, netlist,
 DEF, SPEF for each corner, SDC for each mode, sign-off verdicts and clock
-reports) into `build/handoff/base`, `build/handoff/production`,
+reports; the metal revision's fail while its layout is not built) into `build/handoff/base`, `build/handoff/production`,
 `build/handoff/fast` and `build/handoff/spare`. Single
 steps are `make model-test`, `make unit`, `make sim TEST=workload`,
 `make synth`, `make equiv`, `make xcheck`, `make place`, `make grt`,
