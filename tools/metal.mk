@@ -26,3 +26,7 @@ metal-synth: $(METAL_RTL)
 metal-equiv: metal-synth
 	$(METAL_MAKE) equiv EQUIV_NETLIST=$(METAL_SYNTH_DIR)/$(TOP).v EQUIV_STAGES=$(METAL_SYNTH_DIR)/stages \
 	  EQUIV_DIR=$(METAL_DIR)/equiv
+
+# Bursts of large records on the patched RTL (tools/sim.mk)
+burst-metal: $(METAL_RTL)
+	$(MAKE) --no-print-directory burst BURST_RUN=metal RTL="$(METAL_RTL)"

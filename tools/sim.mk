@@ -82,3 +82,28 @@ fast-xcheck:
 
 fast-scan-shift:
 	$(MAKE) --no-print-directory scan-shift SCAN_DIR=build/fast/scan SCAN_NETLIST=build/fast/eco/layout/final.v
+
+# Bursts of large records against the throughput requirement (one run each
+# for the released RTL, the speed grade and the metal revision's RTL):
+# make burst, make burst BURST_RUN=fast SIM_DEFINES=SCU_FAST SIM_PERIOD_NS=8.0
+# The run passes where it prints BURST CHECK PASSED, or where every MISS that
+# it prints is listed in signoff/pending under throughput_ and its first word.
+# An ERROR (a stated burst figure not met, drops within the stated limit, a
+# register that reads X, a capture that does not start or stop) fails it.
+BURST_TB := tests/burst/scu_burst_tb.sv
+BURST_RUN ?= base
+
+.PHONY: burst burst-fast burst-metal burst-all
+
+burst: $(RTL) $(SRAM_MODELS) $(BURST_TB)
+	mkdir -p build/burst
+	poppy sim $(SIM_OPTIONS) $(CELL_MODELS) $(SRAM_MODELS) $(RTL) $(BURST_TB) --top scu_burst_tb --seed 1 \
+	  +period_ns=$(SIM_PERIOD_NS) >build/burst/$(BURST_RUN).log 2>&1; status=$$?; \
+	  grep -E '^(FIGURE|MISS|ERROR|BURST)' build/burst/$(BURST_RUN).log; test $$status -eq 0
+	grep -q '^BURST CHECK PASSED' build/burst/$(BURST_RUN).log || \
+	  $(PYTHON) scripts/open_misses.py build/burst/$(BURST_RUN).log throughput
+
+burst-fast:
+	$(MAKE) --no-print-directory burst BURST_RUN=fast SIM_DEFINES=SCU_FAST SIM_PERIOD_NS=8.0
+
+burst-all: burst burst-fast burst-metal
