@@ -36,11 +36,12 @@ module scu_burst_tb;
   localparam int ShortBits = 40;
 
   // The burst limit that the interface states: all-literal vectors in a row
-  // from an empty queue at a word boundary that are coded before the first
-  // drop, and the longest all-literal burst that loses nothing when 40-bit
-  // records follow it at one a cycle, from a word boundary and from any
-  // fill of the open word
+  // that are coded before the first drop, from an empty queue at a word
+  // boundary and from any fill of the open word, and the longest all-literal
+  // burst that loses nothing when 40-bit records follow it at one a cycle,
+  // from a word boundary and from any fill of the open word
   localparam int StatedLiteralRun = 20;
+  localparam int StatedLiteralRunAnyFill = 18;
   localparam int StatedAbsorbedBoundary = 11;
   localparam int StatedAbsorbedAnyFill = 9;
 
@@ -340,6 +341,9 @@ module scu_burst_tb;
   initial begin
     int run_empty;
     int run_stalled;
+    int run_full;
+    int fill_run;
+    int worst_run;
     int absorbed;
     int fill_absorbed;
     int worst_absorbed;
@@ -352,12 +356,23 @@ module scu_burst_tb;
     repeat (20)
       @(posedge hclk);
 
-    // an all-literal run with nothing behind it, from a word boundary:
-    // coded before the first drop
+    // an all-literal run with nothing behind it: coded before the first
+    // drop, from a word boundary with staging empty and behind 299 and 460
+    // stalled words, and from each open-word fill that j short records leave
     longest(0, 0, 0, StatedLiteralRun - 3, StatedLiteralRun + 6, run_empty);
     figure("literal_run_empty", run_empty);
     longest(0, 0, 299, StatedLiteralRun - 3, StatedLiteralRun + 6, run_stalled);
     figure("literal_run_299_words", run_stalled);
+    longest(0, 0, 460, StatedLiteralRun - 3, StatedLiteralRun + 6, run_full);
+    figure("literal_run_460_words", run_full);
+    worst_run = run_empty;
+    for (int j = 1; j < 16; j++) begin
+      longest(j, 0, 0, 14, 26, fill_run);
+      $display("open word %0d bits full: %0d literal vectors coded before the first drop", (ShortBits * j) % 128, fill_run);
+      if (fill_run < worst_run)
+        worst_run = fill_run;
+    end
+    figure("literal_run_any_fill", worst_run);
 
     // an all-literal burst with short records behind it at one a cycle,
     // from each open-word fill that j short records leave (40 j bits
@@ -374,9 +389,12 @@ module scu_burst_tb;
     figure("literal_burst_absorbed_word_boundary", absorbed);
     figure("literal_burst_absorbed_any_fill", worst_absorbed);
 
-    if (run_empty != StatedLiteralRun || run_stalled != StatedLiteralRun)
-      error($sformatf("coded before the first drop: %0d from empty, %0d with 299 words, the interface states %0d",
-                      run_empty, run_stalled, StatedLiteralRun));
+    if (run_empty != StatedLiteralRun || run_stalled != StatedLiteralRun || run_full != StatedLiteralRun)
+      error($sformatf("coded before the first drop: %0d from empty, %0d with 299 words, %0d with 460, the interface states %0d",
+                      run_empty, run_stalled, run_full, StatedLiteralRun));
+    if (worst_run != StatedLiteralRunAnyFill)
+      error($sformatf("coded before the first drop from any fill: %0d, the interface states %0d",
+                      worst_run, StatedLiteralRunAnyFill));
     if (absorbed != StatedAbsorbedBoundary || worst_absorbed != StatedAbsorbedAnyFill)
       error($sformatf("longest absorbed burst %0d from a word boundary and %0d from any fill, the interface states %0d and %0d",
                       absorbed, worst_absorbed, StatedAbsorbedBoundary, StatedAbsorbedAnyFill));
