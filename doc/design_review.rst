@@ -454,15 +454,22 @@ is listed with what covers it so far.
      - Status
      - Covered by
    * - W1
-     - A burst of large records (more than about eight all-literal vectors in
-       a row, with the link always ready) overflows, although the stream may
-       average under one word a vector over a longer stretch. The SRAMs take
-       one word a cycle, so only the 16-word entrance queue absorbs records
-       over one word.
+     - A burst of large records with the link always ready overflows,
+       although the stream may average under one word a vector over a
+       longer stretch: more than eleven all-literal vectors in a row from a
+       word boundary, or nine from any fill of the open word, lose vectors
+       when shorter records follow. 24 all-literal and 40 short records,
+       repeated (94 bits on average), lose 300 of 1,280 vectors. The SRAMs
+       take one word a cycle, so only the 16-word entrance queue absorbs
+       records over one word. The requirement of one vector a cycle while
+       records average at most one word is not met for such streams.
      - serious
-     - open; the specification states the limit. A larger queue costs 128
-       flops a word.
-     - bench ``overflow`` (an eight-vector literal burst is absorbed)
+     - open, listed in ``signoff/pending`` as ``throughput_bursts``; the
+       interface states the limit. A larger queue costs 128 flops a word
+       and changes the RTL of every laid-out revision.
+     - ``make burst-all`` (run ``throughput-bursts``), which passes only
+       while the miss is listed; bench ``overflow`` (an eight-vector
+       literal burst is absorbed)
    * - W2
      - The 12-cycle bound cannot be seen at the ports, so no testbench check
        measures it end to end.

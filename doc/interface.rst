@@ -306,10 +306,17 @@ saturates at 65,535.
 Overflow and gaps
 -----------------
 
-Staging holds 512 words in SRAM and a small entrance queue of words in flip-
-flops. Overflow starts at a slot when staging could no longer take the worst
-case of the records still in the pipeline, and it ends when there is room
-again (the thresholds are in the plan). While overflow lasts, every kept
+Staging holds 512 words in SRAM and an entrance queue of 16 words in
+flip-flops. The queue's count is its complete words plus the open one,
+which counts even when it is empty, at a word boundary. A slot's chunk
+counts from E8, and complete words leave for the SRAM one an edge, in order,
+while the SRAM has room; an SRAM word counts as free again from the edge
+that reads it out towards the link. ``staging_accept`` is registered at
+every edge: it falls when the count is over 6 or fewer than 24 SRAM words
+are free, rises when the count is at most 3 and 48 or more are free, and
+holds otherwise. The slot that ends at E1 is decided on the flag as
+registered at E0, and overflow lasts for the slots decided on a low flag.
+While overflow lasts, every kept
 vector is dropped before it is coded, counted, and its trigger flag
 remembered. The open run closes in the slot where overflow starts. In the slot
 where overflow ends, a gap record carries the count and the trigger flag, and
@@ -323,16 +330,20 @@ A decoder takes a gap record of count n as n kept vectors that are missing at
 that place in the stream. The vector coded next is the first kept vector
 after them.
 
-Staging writes one word a cycle into its SRAMs, so records longer than a word
-pile up in the entrance queue. The queue absorbs about 640 bits beyond one
-word a slot before overflow starts (about twelve all-literal vectors in a
-row from an empty queue, and with those already on their way about twenty
-are coded before the first is dropped), and then drains at the rate that
-shorter records leave free. The 512
-words of SRAM absorb the link's stalls, such as a refresh. No vector is
-dropped while neither fills, so a stream that averages one word a vector
-over a long stretch can still overflow if it holds a longer burst of large
-records.
+Staging writes one word a cycle into its SRAMs, so the bits of a slot
+beyond one word wait in the entrance queue. With ``mc_ready`` at 1 and 48 or
+more SRAM words free, the flag falls once the records' bits beyond one word
+a slot, counted from a slot at which the queue holds only its open word and
+added to that word's fill, reach 640. A burst of all-literal records (184
+bits) with shorter records behind it at one a cycle therefore loses no
+vector if it holds at most eleven from a word boundary, or nine from any
+fill; twelve from a word boundary lose five. An all-literal run with no kept
+vector behind it has its first 20 vectors coded before the first drop from
+a word boundary, 19 from a fill of 24 to 79 bits and 18 from 80 bits or
+more. So a stream can lose vectors although its records average under one
+word: 24 all-literal records and 40 of 40 bits, repeated, average 94 bits
+and lose 300 of every 1,280 vectors. The 512 words of SRAM absorb the link's
+stalls, such as a refresh.
 
 Link
 ----

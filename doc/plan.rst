@@ -153,11 +153,12 @@ bits), the chunk that crosses the threshold and eight more of at most 263
 bits can still arrive while nine words leave, so the queue peaks at 767 +
 9 x 263 - 9 x 128 = 1,982 bits, 15.5 words of its 16.
 The head word leaves at the same edge as its entry is written again, which
-the queue's assertions check. With one word a cycle each way, a burst of all-literal records (184
-bits) grows the queue by 0.44 words a slot, so from an empty queue about
-twelve such slots in a row take it past the threshold and, with those still
-in the pipeline, about twenty are coded before the first one is dropped. A
-mix that averages 128 bits or less never fills it.
+the queue's assertions check. With one word a cycle each way, a burst of
+all-literal records (184 bits) grows the queue by 0.44 words a slot, and
+only the queue absorbs it. A mix that averages 128 bits or less therefore
+still loses vectors when it holds a longer burst than the queue absorbs;
+the interface, section Overflow and gaps, gives that limit, and the design
+review lists it as weakness W1.
 
 The link buffer holds four words because a read issued at one edge lands in
 the buffer two edges later. With three words in flight and one in the output

@@ -103,7 +103,7 @@ the synthesis and equivalence of its patched RTL; it has no layout.
 | Outline | fixed at RTL freeze, 4,923,700 um2 at most | 2528.16 x 1947.52 um, 4,923,642 um2, `goals` PASS | same | same outline and keep-out, `goals` PASS; floorplan check passes every other item | same, `goals` PASS | not built |
 | Cells | about 75,000 | 69,147 synthesized; 84,041 placed | 21 changed by the ECO (12 added, 9 resized; 0.02%, limit 4%), no flop | 71,232 synthesized (18,886 registers); 91,001 placed; 94 changed by its ECO (0.10%), no flop | 1,391 spares added (1.27% of the cell area, aim 1% to 2%), none removed, moved or resized; farthest point 414.6 um from an island (aim about 150 um) and double islands 186 to 361 um from the register file and capture control (aim about 60 um), both open | patch of 16 spares; patched RTL 69,875 synthesized (18,117 registers) |
 | SRAMs | 14 | 14, `macros` PASS | same | 14, the base's arrangement, `macros` PASS | 14, `macros` PASS | not built |
-| Throughput | one vector a cycle at up to a word a record | 1000 vectors per thousand offered, `goals` PASS | same RTL | 1000 vectors per thousand offered at 8.0 ns, `goals` PASS | same RTL, `goals` PASS | 1000 vectors per thousand offered (`metal-function`) |
+| Throughput | one vector per cycle (108 M vectors/s), sustained while records average at most one 128-bit word | not met for bursts, open in `signoff/pending` (`throughput_bursts`): one vector a cycle holds only while the bits beyond one word a slot, plus the open word's fill, stay under 640 (eleven all-literal records in a row from a word boundary, nine from any fill); 24 all-literal and 40 short records, repeated (94 bits on average), lose 300 of 1,280 vectors, 23% (run `throughput-bursts`). The bench's workload: 1000 vectors per thousand offered, `goals` PASS | same RTL | the same burst limit and losses (run `throughput-bursts`); the workload at 8.0 ns: 1000 vectors per thousand offered, `goals` PASS | same RTL, `goals` PASS | the same burst limit and losses (run `throughput-bursts`); the workload: 1000 vectors per thousand offered (`metal-function`) |
 | Power | | 405.5 mW on the workload at tt | 405.6 mW | 463.1 mW on the workload at tt | 405.6 mW | not built |
 | Static IR drop | 3% per rail, 8 mW per SRAM | 1.26% on vccd1 (22.7 mV), 1.24% on vssd1 (estimate: SRAM power is the stated 8 mW) | `ir` PASS | 1.51% (27.1 mV), `ir` PASS | 1.26% (22.7 mV), `ir` PASS | not built |
 | Keep-out | 350 um square, north-east | no cells, wires, vias, fill or grid inside | frozen with the base (`frozen` PASS) | no cells, wires, vias or grid inside (floorplan check of the routed layout); fill cleared as in the base | no spare inside (own check), `drc` PASS | not built |
@@ -112,6 +112,16 @@ the synthesis and equivalence of its patched RTL; it has no layout.
 | Latency to staging | at most 12 cycles | fixed seven-stage pipeline, runs closed at four slots; assertions hold in every bench run | same RTL | no stage added; all 12 bench runs pass at 8.0 ns | same RTL | one flag two cycles after the trigger vector's port register; records unchanged |
 
 ## Status
+
+The throughput requirement is not met for bursts of large records on any
+revision (`throughput_bursts` in `signoff/pending`, run
+`throughput-bursts`, weakness W1 in the design review table). The SRAMs
+take one word a cycle, so only the 16-word entrance queue absorbs records
+over a word, and a stream whose records average under a word loses vectors
+when it holds a longer burst than the queue absorbs (interface, section
+Overflow and gaps). A larger queue would change the RTL of every laid-out
+revision; none was built. `make burst-all` measures the limit on the three
+RTLs and passes only while the miss is listed.
 
 Release 1.2, the spare cells and the metal revision (plan, section Spare
 cells and the metal revision; review findings S1 to S22 and weakness W8 in
@@ -259,7 +269,8 @@ Closed: both released revisions and the speed grade signed off, each with
 the release bars, and all three rebuilt and signed off by one `make
 signoff` from a clean checkout (run `clean-ea38fc2`); the spare-cell
 revision signed off (run `spare-final`); the metal revision's
-specification, patches and function checks. Open: the metal revision's
+specification, patches and function checks. Open: the throughput
+requirement for bursts of large records; the metal revision's
 layout and everything that needs it, the spare islands' spread and
 distance, and the speed grade's utilization, all in `signoff/pending`;
 `make signoff` and `make release` from a clean checkout of release 1.2; and
@@ -273,7 +284,9 @@ The test command, which CI runs from a clean checkout:
 
     bash .ci/run
 
-It runs the reference model's tests, the unit testbenches, sign-off's
+It runs the reference model's tests, the unit testbenches, the burst
+bench on the released RTL, the speed grade and the metal revision's RTL
+(`make burst-all`, whose misses pass only as listed), sign-off's
 function checks (`lock`, `design`, `bench`, `coverage`, `mutants`),
 synthesis, the equivalence check, the four-state reset check, placement,
 `signoff run --early` on the placed DEF, the floorplan check, the layout
@@ -286,8 +299,8 @@ floorplan check and its layout through detailed routing, whose open
 violations would pass only as listed in `signoff/pending`), then the metal
 revision's model tests, unit testbenches, sign-off function checks,
 synthesis and equivalence on its patched copies, and ends with a line of
-passed and failed steps (28 steps; CI passed in 46 minutes on 15 cores with
-the first 23). The spare stage and the metal change are not in CI, because
+passed and failed steps (29 steps; CI passed in 61 minutes on 15 cores
+with 28 of them, before the burst bench). The spare stage and the metal change are not in CI, because
 they need the production ECO's routed database, which CI does not build.
 
 `make signoff` rebuilds all five configurations from a clean checkout and
@@ -311,7 +324,8 @@ steps are `make model-test`, `make unit`, `make sim TEST=workload`,
 `make synth`, `make equiv`, `make xcheck`, `make place`, `make grt`,
 `make early`, `make check-floorplan`, `make finish`, `make equiv-routed`,
 `make scan-shift`, `make check-targets`, `make layout-signoff`, `make eco`,
-`make eco-checks`, `make equiv-eco`, `make release` and `make clock-report`.
+`make eco-checks`, `make equiv-eco`, `make burst-all`, `make release` and
+`make clock-report`.
 The speed grade's steps are `make fast-synth`, `fast-equiv`, `fast-xcheck`,
 `fast-place`, `fast-early`, `fast-check-floorplan`, `fast-grt`,
 `fast-route-check`, `fast-finish`, `fast-eco`, `fast-eco-slack`,
@@ -344,7 +358,7 @@ names.
 | `flow/` | floorplan, macro, pin, grid, scan, clock and repair scripts, the speed grade's own in `flow/fast/` |
 | `eco/` | the production ECO's constraints patch and scripts, the spare stage's scripts, and the metal revision's patches (`eco/metal/`) |
 | `scripts/` | SRAM run-time views, floorplan, target and ECO checks, layout and clock reports, GDS finishing, IR feed points |
-| `tests/` | unit testbenches, the four-state reset check and the scan shift bench |
+| `tests/` | unit testbenches, the burst bench, the four-state reset check and the scan shift bench |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
