@@ -353,8 +353,10 @@ and ``mc_ready`` are both 1. ``mc_valid`` then stays 1 and ``mc_data`` stays
 unchanged until the word is transferred. Words come in stream order, only
 complete words are offered, and a word whose last record is the pad is
 complete. With ``mc_ready`` held at 1 the link delivers one word every cycle
-while staging holds complete words. ``mc_ready`` may change in any cycle,
-and a word offered is never withdrawn.
+while staging holds complete words. With staging empty, the word that a
+slot's records complete is offered from E13 and can be transferred at E14.
+``mc_ready`` may change in any cycle, and a word offered is never
+withdrawn.
 
 Capture control
 ---------------
@@ -383,7 +385,9 @@ side is still stopping starts a new sweep after the pad.
 
 ``MARKER_INTERVAL`` may change at any time. The new value applies to the
 data records coded after the capture side sees it, and the count is not
-cleared by the change.
+cleared by the change. When one round carries both a new
+``MARKER_INTERVAL`` and an ``ENABLE`` fall, the new interval can already
+apply to the last two data records before the stop.
 
 Registers
 ---------
@@ -423,7 +427,8 @@ value.
      - RO
      - 0, with bit 3 as below
      - bit 0 ``ACTIVE``, bit 1 ``BUSY`` (sweep or stop under way),
-       bit 2 ``OVERFLOW``, bit 3 ``CAP_RESET``
+       bit 2 ``OVERFLOW``, bit 3 ``CAP_RESET``; ``ACTIVE`` and ``BUSY``
+       are never 1 together
    * - 0x010
      - ``VECTOR_COUNT``
      - RO
@@ -438,16 +443,19 @@ value.
      - ``WORD_COUNT``
      - RO
      - 0
-     - words transferred on the link since the last sweep ended (words of an
-       earlier capture that leave staging after it are counted), saturating
+     - words transferred on the link from the edge at which the sweep
+       ends, which samples the first vector that the capture can take
+       (words of an earlier capture that leave staging after it are
+       counted), saturating
 
 ``STATUS`` bits 2:0 and the three counts are copies of capture-side values,
-brought over by the same repeating transfer, so they lag by up to one transfer
-round. ``CAP_RESET`` comes through its own synchronizer. It is 1 within three
-``hclk`` cycles of the capture domain entering reset (the third ``cap_clk``
-edge after ``cap_rst_n`` falls), and 0 again within three cycles of it
-leaving. A capture-side value that changes in the same
-cycle as a read returns the value before the change.
+brought over by the same repeating transfer: a change on the capture side
+reaches the register within two rounds, under 500 ns. ``CAP_RESET`` comes
+through its own synchronizer. It is 1 within three ``hclk`` cycles of the
+capture domain entering reset (the third ``cap_clk`` edge after
+``cap_rst_n`` falls), and 0 again within three cycles of it leaving. A
+capture-side value that changes in the same cycle as a read returns the
+value before the change.
 
 Resets
 ------
@@ -581,9 +589,8 @@ The flag is a capture-side value like ``STATUS`` bits 2:0. It is cleared by
 the capture reset, and at the end of the first cycle of each sweep together
 with the counts, and it stays 1 after the capture stops until the next sweep
 starts. It is brought over by the same repeating transfer as bits 2:0 and
-follows their rules in each reset, so a change on the capture side reaches
-the register within two rounds, under 500 ns. In the fabric domain it reads
-0 after ``hresetn``.
+follows their rules in each reset and their lag (see Registers). In the
+fabric domain it reads 0 after ``hresetn``.
 
 The spare-cell revision ``dufftown_scu_spare`` behaves exactly as the
 production revision: ``ID`` reads 0x5343_5501 and ``STATUS`` bit 4 reads 0.
@@ -609,7 +616,7 @@ the old value, and the next round carries the new one.
    * - trigger vector in the slot where ``ENABLE`` is seen to fall
      - the vector is not taken and the flag keeps its value
    * - flag set in the cycle when the capture side loads its status holding
-     register
+       register
      - that round carries 0, the next round carries 1
    * - capture stopped after a trigger, then started again
      - 1 while idle, 0 after the first cycle of the new sweep. A round that
