@@ -503,3 +503,15 @@ cells (macros excluded). A dash means the stage did not produce the figure.
      - 0
      - 1,035,322
      - ``release-1.2.rst``
+   * - throughput-bursts (burst bench on the released, speed-grade and
+       metal RTL)
+     - c7e11aa
+     - simulation; 300 of 1,280 vectors lost at 94 bits a record on
+       average, listed as ``throughput_bursts``
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``throughput-bursts.rst``
