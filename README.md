@@ -115,7 +115,8 @@ the synthesis and equivalence of its patched RTL; it has no layout.
 
 The throughput requirement is not met for bursts of large records on any
 revision (`throughput_bursts` in `signoff/pending`, run
-`throughput-bursts`, weakness W1 in the design review table). The SRAMs
+`throughput-bursts` at commit c7e11aa, weakness W1 in the design review
+table). The SRAMs
 take one word a cycle, so only the 16-word entrance queue absorbs records
 over a word, and a stream whose records average under a word loses vectors
 when it holds a longer burst than the queue absorbs (interface, section
