@@ -330,20 +330,21 @@ A decoder takes a gap record of count n as n kept vectors that are missing at
 that place in the stream. The vector coded next is the first kept vector
 after them.
 
-Staging writes one word a cycle into its SRAMs, so the bits of a slot
-beyond one word wait in the entrance queue. With ``mc_ready`` at 1 and 48 or
-more SRAM words free, the flag falls once the records' bits beyond one word
-a slot, counted from a slot at which the queue holds only its open word and
-added to that word's fill, reach 640. A burst of all-literal records (184
-bits) with shorter records behind it at one a cycle therefore loses no
-vector if it holds at most eleven from a word boundary, or nine from any
-fill; twelve from a word boundary lose five. An all-literal run with no kept
-vector behind it has its first 20 vectors coded before the first drop from
-a word boundary, 19 from a fill of 24 to 79 bits and 18 from 80 bits or
-more. So a stream can lose vectors although its records average under one
-word: 24 all-literal records and 40 of 40 bits, repeated, average 94 bits
-and lose 300 of every 1,280 vectors. The 512 words of SRAM absorb the link's
-stalls, such as a refresh.
+Staging writes one word a cycle into its SRAMs, so the bits of a slot beyond
+one word wait in the entrance queue. With ``mc_ready`` at 1 and 48 or more
+SRAM words free, the flag falls once the records' bits beyond one word a slot,
+counted from a slot at which the queue holds only its open word and added to
+that word's fill, reach 640. A burst of all-literal records (184 bits) with
+records of at most one word behind it at one a cycle therefore loses no vector
+if it holds at most eleven from a word boundary, or nine from any fill; with
+twelve from a word boundary the flag falls, and the kept vectors of the slots
+decided while it is low are dropped. An all-literal run with no kept vector
+behind it has its first 20 vectors coded before the first drop from a word
+boundary, 19 from a fill of 24 to 79 bits and 18 from 80 bits or more. So a
+stream can lose vectors although its records average under one word: 24
+all-literal records and 40 of 40 bits, repeated, average 94 bits and lose 300
+of every 1,280 vectors. The 512 words of SRAM absorb the link's stalls, such
+as a refresh.
 
 Link
 ----
