@@ -465,8 +465,10 @@ is listed with what covers it so far.
        records average at most one word is not met for such streams.
      - serious
      - open, listed in ``signoff/pending`` as ``throughput_bursts``; the
-       interface states the limit. A larger queue costs 128 flops a word
-       and changes the RTL of every laid-out revision.
+       interface states the limit. A larger queue costs 128 flops a word,
+       only moves the limit, and changes the RTL of every laid-out
+       revision; the example needs seven more words, about two points of
+       utilization in the fixed outline.
      - ``make burst-all`` (run ``throughput-bursts``), which passes only
        while the miss is listed; bench ``overflow`` (an eight-vector
        literal burst is absorbed)

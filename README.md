@@ -120,8 +120,12 @@ table). The SRAMs
 take one word a cycle, so only the 16-word entrance queue absorbs records
 over a word, and a stream whose records average under a word loses vectors
 when it holds a longer burst than the queue absorbs (interface, section
-Overflow and gaps). A larger queue would change the RTL of every laid-out
-revision; none was built. `make burst-all` measures the limit on the three
+Overflow and gaps). No queue of finite size absorbs every burst that such
+a stream can hold; absorbing the example in the table takes seven more
+words, about 900 flip-flops and, estimated from the cells' areas, two
+points of utilization in the fixed outline that the base fills to 55.1%,
+and it would change the RTL of every laid-out revision. No such revision
+was built. `make burst-all` measures the limit on the three
 RTLs and passes only while the miss is listed.
 
 Release 1.2, the spare cells and the metal revision (plan, section Spare
