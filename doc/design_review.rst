@@ -232,10 +232,12 @@ held. The table gives what did not.
        (eight vectors) and the queue's fill when the flag falls (7 words)
        did not follow from the thresholds.
      - minor
-     - About twelve such vectors reach the threshold and about twenty are
-       coded before the first drop; the queue holds up to 8 words when the
-       flag falls and peaks at 15.5. Both documents corrected.
-     - bench ``overflow``
+     - Twelve such vectors from a word boundary reach the threshold and 20
+       are coded before the first drop (the interface, section Overflow and
+       gaps, gives the figures for every fill); the queue holds up to 8
+       words when the flag falls and peaks at 15.5. Both documents
+       corrected.
+     - bench ``overflow``; ``make burst-all`` (run ``throughput-bursts``)
    * - G7
      - The starting utilization was not restated for the added registers in
        the fixed outline.
