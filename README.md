@@ -304,8 +304,9 @@ floorplan check and its layout through detailed routing, whose open
 violations would pass only as listed in `signoff/pending`), then the metal
 revision's model tests, unit testbenches, sign-off function checks,
 synthesis and equivalence on its patched copies, and ends with a line of
-passed and failed steps (29 steps; CI passed in 61 minutes on 15 cores
-with 28 of them, before the burst bench). The spare stage and the metal change are not in CI, because
+passed and failed steps (29 steps; a clean clone of commit 3acc70d passed
+all 29 with an empty home in 96 minutes on 15 cores, and the base layout
+that it built has the released final DEF byte for byte). The spare stage and the metal change are not in CI, because
 they need the production ECO's routed database, which CI does not build.
 
 `make signoff` rebuilds all five configurations from a clean checkout and
