@@ -458,13 +458,15 @@ is listed with what covers it so far.
    * - W1
      - A burst of large records with the link always ready overflows,
        although the stream may average under one word a vector over a
-       longer stretch: more than eleven all-literal vectors in a row from a
-       word boundary, or nine from any fill of the open word, lose vectors
-       when shorter records follow. 24 all-literal and 40 short records,
-       repeated (94 bits on average), lose 300 of 1,280 vectors. The SRAMs
-       take one word a cycle, so only the 16-word entrance queue absorbs
-       records over one word. The requirement of one vector a cycle while
-       records average at most one word is not met for such streams.
+       longer stretch: a burst of twelve all-literal vectors in a row from
+       a fill of the open word under 24 bits (a word boundary included),
+       eleven from a fill of 24 to 79 bits or ten from 80 bits or more
+       loses vectors when shorter records follow. 24 all-literal and 40
+       short records, repeated (94 bits on average), lose 300 of 1,280
+       vectors. The SRAMs take one word a cycle, so only the 16-word
+       entrance queue absorbs records over one word. The requirement of one
+       vector a cycle while records average at most one word is not met for
+       such streams.
      - serious
      - open, listed in ``signoff/pending`` as ``throughput_bursts``; the
        interface states the limit. A larger queue costs 128 flops a word,
